@@ -1,4 +1,4 @@
-# Implementation flow through the clock tree
+# Implementation flow
 
 FLOW_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
 FLOW_ROOT := $(patsubst %/,%,$(dir $(FLOW_MK)))
@@ -17,23 +17,11 @@ COMMON_RTL = $(sort $(wildcard $(FLOW_ROOT)/rtl/common/*.sv))
 LANE_RTL = $(COMMON_RTL) $(sort $(wildcard $(FLOW_ROOT)/rtl/lane/*.sv))
 TOP_RTL = $(COMMON_RTL) $(sort $(wildcard $(FLOW_ROOT)/rtl/top/*.sv))
 LANE_VIEWS := $(LANE_BUILD)/vault_lane.lef $(foreach corner,SS TT FF,$(LANE_BUILD)/vault_lane_$(corner).lib)
+LANE_EARLY_VIEWS := $(LANE_BUILD)/early/vault_lane.lef $(LANE_BUILD)/early/vault_lane_SS.lib
+FINAL_OUTPUTS = $(1)/6_final.odb $(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef $(1)/6_final.sdc
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-# Synthesis settings
-# The platform overwrites DONT_USE_CELLS in its own file, so the list goes on make's command line.
-# DFFHQx4 has no scan twin, and the plain flops are swapped for scan flops in the floorplan.
-ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-
-# ORFS synthesis of one level into build/LEVEL/orfs: $(1) level
-define orfs_synth
-$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
-  WORK_HOME=$(FLOW_ROOT)/build/$(1)/orfs FLOW_VARIANT=base \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(ORFS_DONT_USE)' \
-  clean_synth synth
-mkdir -p $(FLOW_ROOT)/build/$(1)/reports
-cp $(FLOW_ROOT)/build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $(FLOW_ROOT)/build/$(1)/1_synth.v
-cp $(FLOW_ROOT)/build/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(FLOW_ROOT)/build/$(1)/reports/synth_stat.txt
-endef
+include $(FLOW_ROOT)/flow/synth.mk
 
 # OpenROAD stage of one level: $(1) level, $(2) SDC, $(3) script, $(4) log name, $(5) extra settings
 define openroad_stage
@@ -55,12 +43,14 @@ define hashed_stage
 @$(STAGE) $(FLOW_ROOT)/build/$(1)/stamps/$(2) "$(3)" "$(4)" $(MAKE) --no-print-directory -f $(FLOW_MK) $(5)
 endef
 
-.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-views lane-check lane-clocks lane-image
-.PHONY: top-synth top-floorplan top-pdn top-place top-check top-image
+.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-early-views lane-route lane-final lane-gds
+.PHONY: lane-views lane-check lane-clocks lane-image lane-route-image
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-final top-gds top-check top-clocks
+.PHONY: top-image top-route-image
 
 # Vault lane
 lane-synth:
-	$(call hashed_stage,vault_lane,1_synth,$(LANE_BUILD)/1_synth.v,$(LANE_RTL) $(FLOW_ROOT)/flow/vault_lane/config.mk $(LANE_SDC) $(FLOW_MK),run-lane-synth)
+	$(call hashed_stage,vault_lane,1_synth,$(LANE_BUILD)/1_synth.v,$(LANE_RTL) $(FLOW_ROOT)/flow/vault_lane/config.mk $(LANE_SDC) $(FLOW_ROOT)/flow/synth.mk,run-lane-synth)
 
 lane-floorplan: lane-synth
 	$(call hashed_stage,vault_lane,2_floorplan,$(LANE_BUILD)/2_floorplan.odb,$(LANE_BUILD)/stamps/1_synth $(LANE_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/floorplan.tcl $(FLOW_ROOT)/flow/vault_lane/floorplan.tcl,run-lane-floorplan)
@@ -69,13 +59,25 @@ lane-pdn: lane-floorplan
 	$(call hashed_stage,vault_lane,3_pdn,$(LANE_BUILD)/3_pdn.odb,$(LANE_BUILD)/stamps/2_floorplan $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/pdn.tcl,run-lane-pdn)
 
 lane-place: lane-pdn
-	$(call hashed_stage,vault_lane,4_place,$(LANE_BUILD)/4_place.odb,$(LANE_BUILD)/stamps/3_pdn $(LANE_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/place.tcl,run-lane-place)
+	$(call hashed_stage,vault_lane,4_place,$(LANE_BUILD)/4_place.odb,$(LANE_BUILD)/stamps/3_pdn $(LANE_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/place.tcl $(FLOW_TCL)/scan.tcl,run-lane-place)
 
 lane-cts: lane-place
 	$(call hashed_stage,vault_lane,5_cts,$(LANE_BUILD)/5_cts.odb,$(LANE_BUILD)/stamps/4_place $(LANE_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/cts.tcl,run-lane-cts)
 
-lane-views: lane-cts
-	$(call hashed_stage,vault_lane,views,$(LANE_VIEWS),$(LANE_BUILD)/stamps/5_cts $(LANE_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/views.tcl,run-lane-views)
+lane-early-views: lane-cts
+	$(call hashed_stage,vault_lane,early_views,$(LANE_EARLY_VIEWS),$(LANE_BUILD)/stamps/5_cts $(LANE_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/views.tcl,run-lane-early-views)
+
+lane-route: lane-cts
+	$(call hashed_stage,vault_lane,6_route,$(LANE_BUILD)/6_route.odb,$(LANE_BUILD)/stamps/5_cts $(LANE_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/route.tcl,run-lane-route)
+
+lane-final: lane-route
+	$(call hashed_stage,vault_lane,6_final,$(call FINAL_OUTPUTS,$(LANE_BUILD)),$(LANE_BUILD)/stamps/6_route $(LANE_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/final.tcl,run-lane-final)
+
+lane-gds: lane-final
+	$(call hashed_stage,vault_lane,gds,$(LANE_BUILD)/6_final.gds,$(LANE_BUILD)/stamps/6_final $(FLOW_TCL)/gds.sh,run-lane-gds)
+
+lane-views: lane-final
+	$(call hashed_stage,vault_lane,views,$(LANE_VIEWS),$(LANE_BUILD)/stamps/6_final $(LANE_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/views.tcl,run-lane-views)
 
 lane-check: lane-place
 	LEVEL=vault_lane BUILD_DIR=$(LANE_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -87,18 +89,39 @@ lane-clocks: lane-cts
 lane-image: lane-place
 	$(call hashed_stage,vault_lane,image,$(LANE_BUILD)/reports/vault_lane_place.png,$(LANE_BUILD)/stamps/4_place $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/image.tcl $(FLOW_TCL)/layout_image.py,run-lane-image)
 
-# Top
-top-synth: lane-views
-	$(call hashed_stage,elver_dre,1_synth,$(TOP_BUILD)/1_synth.v,$(TOP_RTL) $(LANE_VIEWS) $(FLOW_ROOT)/flow/elver_dre/config.mk $(TOP_SDC) $(FLOW_MK),run-top-synth)
+lane-route-image: lane-final
+	$(call hashed_stage,vault_lane,route_image,$(LANE_BUILD)/reports/vault_lane_route.png,$(LANE_BUILD)/stamps/6_final $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/image.tcl $(FLOW_TCL)/layout_image.py,run-lane-route-image)
 
-top-floorplan: top-synth
+# Top
+top-synth: lane-early-views
+	$(call hashed_stage,elver_dre,1_synth,$(TOP_BUILD)/1_synth.v,$(TOP_RTL) $(LANE_EARLY_VIEWS) $(FLOW_ROOT)/flow/elver_dre/config.mk $(TOP_SDC) $(FLOW_ROOT)/flow/synth.mk,run-top-synth)
+
+top-floorplan: top-synth lane-views
 	$(call hashed_stage,elver_dre,2_floorplan,$(TOP_BUILD)/2_floorplan.odb,$(TOP_BUILD)/stamps/1_synth $(LANE_VIEWS) $(TOP_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/floorplan.tcl $(FLOW_ROOT)/flow/elver_dre/floorplan.tcl,run-top-floorplan)
 
 top-pdn: top-floorplan
 	$(call hashed_stage,elver_dre,3_pdn,$(TOP_BUILD)/3_pdn.odb,$(TOP_BUILD)/stamps/2_floorplan $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/pdn.tcl,run-top-pdn)
 
 top-place: top-pdn
-	$(call hashed_stage,elver_dre,4_place,$(TOP_BUILD)/4_place.odb,$(TOP_BUILD)/stamps/3_pdn $(TOP_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/place.tcl,run-top-place)
+	$(call hashed_stage,elver_dre,4_place,$(TOP_BUILD)/4_place.odb,$(TOP_BUILD)/stamps/3_pdn $(TOP_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/place.tcl $(FLOW_TCL)/scan.tcl,run-top-place)
+
+top-cts: top-place
+	$(call hashed_stage,elver_dre,5_cts,$(TOP_BUILD)/5_cts.odb,$(TOP_BUILD)/stamps/4_place $(LANE_VIEWS) $(TOP_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/cts.tcl,run-top-cts)
+
+top-route: top-cts
+	$(call hashed_stage,elver_dre,6_route,$(TOP_BUILD)/6_route.odb,$(TOP_BUILD)/stamps/5_cts $(TOP_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/route.tcl,run-top-route)
+
+top-final: top-route
+	$(call hashed_stage,elver_dre,6_final,$(call FINAL_OUTPUTS,$(TOP_BUILD)),$(TOP_BUILD)/stamps/6_route $(TOP_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/final.tcl,run-top-final)
+
+top-gds: top-final lane-gds
+	$(call hashed_stage,elver_dre,gds,$(TOP_BUILD)/6_final.gds,$(TOP_BUILD)/stamps/6_final $(LANE_BUILD)/6_final.gds $(FLOW_TCL)/gds.sh,run-top-gds)
+
+top-clocks: top-cts
+	$(call openroad_check,elver_dre,$(TOP_SDC),clock_report.tcl)
+
+top-route-image: top-final
+	$(call hashed_stage,elver_dre,route_image,$(TOP_BUILD)/reports/elver_dre_route.png,$(TOP_BUILD)/stamps/6_final $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/image.tcl $(FLOW_TCL)/layout_image.py,run-top-route-image)
 
 top-check: top-place
 	LEVEL=elver_dre BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -108,8 +131,10 @@ top-image: top-place
 	$(call hashed_stage,elver_dre,image,$(TOP_BUILD)/reports/elver_dre_place.png,$(TOP_BUILD)/stamps/4_place $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/image.tcl $(FLOW_TCL)/layout_image.py,run-top-image)
 
 # Recipes behind the hashed stages
-.PHONY: run-lane-synth run-lane-floorplan run-lane-pdn run-lane-place run-lane-cts run-lane-views run-lane-image
-.PHONY: run-top-synth run-top-floorplan run-top-pdn run-top-place run-top-image
+.PHONY: run-lane-synth run-lane-floorplan run-lane-pdn run-lane-place run-lane-cts run-lane-early-views run-lane-route
+.PHONY: run-lane-final run-lane-gds run-lane-route-image run-lane-views run-lane-image
+.PHONY: run-top-synth run-top-floorplan run-top-pdn run-top-place run-top-cts run-top-route run-top-final run-top-gds
+.PHONY: run-top-route-image run-top-image
 
 run-lane-synth:
 	$(call orfs_synth,vault_lane)
@@ -129,11 +154,26 @@ run-lane-cts:
 run-lane-image:
 	$(call openroad_stage,vault_lane,$(LANE_SDC),image.tcl,image,IMAGE_STAGE=4_place)
 
+run-lane-early-views:
+	$(call openroad_stage,vault_lane,$(LANE_SDC),views.tcl,early_views_SS,VIEW_CORNER=SS VIEW_SOURCE=5_cts VIEW_DIR=early)
+
+run-lane-route:
+	$(call openroad_stage,vault_lane,$(LANE_SDC),route.tcl,6_route)
+
+run-lane-final:
+	$(call openroad_stage,vault_lane,$(LANE_SDC),final.tcl,6_final)
+
+run-lane-gds:
+	$(FLOW_TCL)/gds.sh $(LANE_BUILD) vault_lane "$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef" ""
+
+run-lane-route-image:
+	$(call openroad_stage,vault_lane,$(LANE_SDC),image.tcl,route_image,IMAGE_STAGE=6_final)
+
 # Write each corner's view in a session of its own, so that no view takes another corner's delays
 run-lane-views:
-	$(call openroad_stage,vault_lane,$(LANE_SDC),views.tcl,views_SS,VIEW_CORNER=SS)
-	$(call openroad_stage,vault_lane,$(LANE_SDC),views.tcl,views_TT,VIEW_CORNER=TT)
-	$(call openroad_stage,vault_lane,$(LANE_SDC),views.tcl,views_FF,VIEW_CORNER=FF)
+	$(call openroad_stage,vault_lane,$(LANE_SDC),views.tcl,views_SS,VIEW_CORNER=SS VIEW_SOURCE=6_final VIEW_DIR=.)
+	$(call openroad_stage,vault_lane,$(LANE_SDC),views.tcl,views_TT,VIEW_CORNER=TT VIEW_SOURCE=6_final VIEW_DIR=.)
+	$(call openroad_stage,vault_lane,$(LANE_SDC),views.tcl,views_FF,VIEW_CORNER=FF VIEW_SOURCE=6_final VIEW_DIR=.)
 
 run-top-synth:
 	$(call orfs_synth,elver_dre)
@@ -149,3 +189,18 @@ run-top-place:
 
 run-top-image:
 	$(call openroad_stage,elver_dre,$(TOP_SDC),image.tcl,image,IMAGE_STAGE=4_place)
+
+run-top-cts:
+	$(call openroad_stage,elver_dre,$(TOP_SDC),cts.tcl,5_cts)
+
+run-top-route:
+	$(call openroad_stage,elver_dre,$(TOP_SDC),route.tcl,6_route)
+
+run-top-final:
+	$(call openroad_stage,elver_dre,$(TOP_SDC),final.tcl,6_final)
+
+run-top-gds:
+	$(FLOW_TCL)/gds.sh $(TOP_BUILD) elver_dre "$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(LANE_BUILD)/vault_lane.lef" "$(LANE_BUILD)/6_final.gds"
+
+run-top-route-image:
+	$(call openroad_stage,elver_dre,$(TOP_SDC),image.tcl,route_image,IMAGE_STAGE=6_final)

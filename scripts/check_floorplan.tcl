@@ -242,6 +242,113 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {$plain == 0 && $scan > 0 && $loose == 0}] "scan flops" "$scan scan flops, $plain plain, $loose without scan enable"
 
+# Scan chains by placement, one clock domain each, never ending on a synchronizer's first stage
+source [file join [file dirname [info script]] .. flow scripts scan.tcl]
+
+# Loads reached from a net through buffers
+proc buffered_loads {net} {
+  set loads {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } else {
+        lappend loads [list iterm $iterm]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend loads [list port $bterm]
+      }
+    }
+  }
+  return $loads
+}
+
+if {$level eq "vault_lane"} {
+  set chain_bits {0 1 2 3 4 5 6 7}
+} else {
+  set chain_bits {64 65 66 67}
+}
+set chained {}
+set chain_faults {}
+foreach bit $chain_bits {
+  set port [$block findBTerm "scan_in\[$bit\]"]
+  set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+  set length 0
+  set roots {}
+  set last ""
+  set ended 0
+  while {$net ne "NULL"} {
+    set next {}
+    foreach load [buffered_loads $net] {
+      lassign $load kind object
+      if {$kind eq "port" && [$object getName] eq "scan_out\[$bit\]"} {
+        lappend next [list end $object]
+      } elseif {$kind eq "iterm" && [[$object getMTerm] getName] eq "SI"} {
+        lappend next [list flop [$object getInst]]
+      }
+    }
+    if {[llength $next] != 1} {
+      lappend chain_faults "chain $bit forks or breaks after $length flops ([llength $next] successors)"
+      break
+    }
+    lassign [lindex $next 0] kind object
+    if {$kind eq "end"} {
+      set ended 1
+      break
+    }
+    if {[dict exists $chained [$object getName]]} {
+      lappend chain_faults "chain $bit meets [$object getName] twice"
+      break
+    }
+    dict set chained [$object getName] $bit
+    dict set roots [scan_clock_root $object] 1
+    set last $object
+    incr length
+    set net [[$object findITerm QN] getNet]
+  }
+  if {!$ended} {
+    lappend chain_faults "chain $bit does not reach scan_out\[$bit\]"
+  } elseif {[dict size $roots] != 1} {
+    lappend chain_faults "chain $bit mixes clock roots [dict keys $roots]"
+  } elseif {[scan_is_sync_first $last]} {
+    lappend chain_faults "chain $bit ends on synchronizer stage [$last getName]"
+  }
+  puts [format "INFO  chain %d: %d flops of %s" $bit $length [join [dict keys $roots] ,]]
+}
+set unchained 0
+foreach inst [$block getInsts] {
+  if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
+    incr unchained
+  }
+}
+verdict [expr {[llength $chain_faults] == 0 && $unchained == 0}] "scan chains" \
+  "[llength $chain_bits] chains, [dict size $chained] flops chained, $unchained left out [lrange $chain_faults 0 2]"
+
+# Test pins reach their loads through buffers only
+foreach name {scan_en test_mode} {
+  set registered 0
+  foreach load [buffered_loads [[$block findBTerm $name] getNet]] {
+    lassign $load kind object
+    if {$kind eq "iterm" && [regexp {^(SDF|DFF)} [[[$object getInst] getMaster] getName]] \
+      && [[$object getMTerm] getName] ne "SE"} {
+      incr registered
+    }
+  }
+  verdict [expr {$registered == 0}] "$name unregistered" "$registered register data inputs"
+}
+
 # Utilization of the placed bands of a lane
 if {$level eq "vault_lane"} {
   set row_top ""

@@ -29,12 +29,13 @@ export SYNTH_ARGS = -noabc
 # Keep the large units as modules, so that their cells can be found by name after synthesis
 export SYNTH_HIERARCHICAL = 1
 
-# Descriptor macro with the kit's views, and the lane as a black box with the views of its own flow
+# Descriptor macro with the kit's views, and the lane as a black box with its clock-tree-stage views,
+# so that the top synthesizes while the lane routes
 LANE_DIR := $(REPO_DIR)/build/vault_lane
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
-  $(LANE_DIR)/vault_lane.lef
+  $(LANE_DIR)/early/vault_lane.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
-  $(LANE_DIR)/vault_lane_SS.lib
+  $(LANE_DIR)/early/vault_lane_SS.lib
 
 # The fake SRAMs ship no layout
 export GDS_ALLOW_EMPTY = fake.*

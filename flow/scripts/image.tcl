@@ -1,4 +1,4 @@
-# Placed layout picture
+# Layout picture
 
 source [file join [file dirname [info script]] kit.tcl]
 
@@ -23,6 +23,6 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
   }
 }
-set image [file join $report_dir ${level}_place.png]
+set image [file join $report_dir ${level}_[expr {$stage eq "6_final" ? "route" : "place"}].png]
 puts [exec klayout -zz -r [file join $flow_dir scripts layout_image.py] -rd layout_def=$def_file \
   -rd lefs=[join [kit_lefs] ,] -rd boxes=[join $boxes {;}] -rd image=$image -rd width=1200]

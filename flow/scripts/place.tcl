@@ -41,6 +41,16 @@ puts "check_setup: every endpoint is constrained, apart from open scan inputs"
 # Place globally with timing
 global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
 
+# Stitch the scan chains by placement: 8 in a lane on scan_in[7:0], 4 in the top on scan_in[67:64]
+source [file join [file dirname [info script]] scan.tcl]
+set report_dir [file join $build_dir reports]
+file mkdir $report_dir
+if {$level eq "vault_lane"} {
+  stitch_scan_chains 0 8 [file join $report_dir scan_chains.txt]
+} else {
+  stitch_scan_chains 64 4 [file join $report_dir scan_chains.txt]
+}
+
 # Repair slew, capacitance and fanout on the placed wires
 estimate_parasitics -placement
 # The func constraints hold test_mode and scan_en at 0, and repair_design leaves constant nets
@@ -63,8 +73,6 @@ write_stage 4_place
 
 # Report setup at SS per path group
 estimate_parasitics -placement
-set report_dir [file join $build_dir reports]
-file mkdir $report_dir
 write_slack_summary [file join $report_dir 4_place_timing.txt] max
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   > [file join $report_dir 4_place_setup_paths.txt]

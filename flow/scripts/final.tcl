@@ -1,0 +1,39 @@
+# Final database, netlist, parasitics and reports
+
+source [file join [file dirname [info script]] kit.tcl]
+
+read_db [file join $build_dir 6_route.odb]
+read_kit_corners {SS TT FF}
+set ::clock_tree_built 1
+read_sdc_strict $sdc_file
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set report_dir [file join $build_dir reports]
+
+# Extract the routed wires
+# The kit gives one set of extraction rules, so every corner reads the same SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef [file join $build_dir 6_final.spef]
+foreach corner {SS TT FF} {
+  read_spef -corner $corner [file join $build_dir 6_final.spef]
+}
+
+# Write the hand-off views
+write_stage 6_final
+write_def [file join $build_dir 6_final.def]
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} [file join $build_dir 6_final.v]
+write_sdc [file join $build_dir 6_final.sdc]
+
+# Report setup and hold at every corner on the extracted wires
+foreach corner {SS TT FF} {
+  write_slack_summary [file join $report_dir 6_final_setup_$corner.txt] max $corner
+  write_slack_summary [file join $report_dir 6_final_hold_$corner.txt] min $corner
+}
+report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded \
+  > [file join $report_dir 6_final_setup_paths.txt]
+report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded \
+  > [file join $report_dir 6_final_hold_paths.txt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > [file join $report_dir 6_final_drv.txt]
+report_design_area
