@@ -43,9 +43,9 @@ define hashed_stage
 @$(STAGE) $(FLOW_ROOT)/build/$(1)/stamps/$(2) "$(3)" "$(4)" $(MAKE) --no-print-directory -f $(FLOW_MK) $(5)
 endef
 
-.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-early-views lane-route lane-final lane-gds
+.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-early-views lane-grt lane-route lane-final lane-gds
 .PHONY: lane-views lane-check lane-clocks lane-image lane-route-image
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-final top-gds top-check top-clocks
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-balance top-grt top-route top-final top-gds top-check top-clocks
 .PHONY: top-image top-route-image
 
 # Vault lane
@@ -65,10 +65,13 @@ lane-cts: lane-place
 	$(call hashed_stage,vault_lane,5_cts,$(LANE_BUILD)/5_cts.odb,$(LANE_BUILD)/stamps/4_place $(LANE_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/cts.tcl,run-lane-cts)
 
 lane-early-views: lane-cts
-	$(call hashed_stage,vault_lane,early_views,$(LANE_EARLY_VIEWS),$(LANE_BUILD)/stamps/5_cts $(LANE_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/views.tcl,run-lane-early-views)
+	$(call hashed_stage,vault_lane,early_views,$(LANE_EARLY_VIEWS),$(LANE_BUILD)/stamps/5_cts $(LANE_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/edge.tcl $(FLOW_TCL)/views.tcl,run-lane-early-views)
 
-lane-route: lane-cts
-	$(call hashed_stage,vault_lane,6_route,$(LANE_BUILD)/6_route.odb,$(LANE_BUILD)/stamps/5_cts $(LANE_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/route.tcl,run-lane-route)
+lane-grt: lane-cts
+	$(call hashed_stage,vault_lane,6_grt,$(LANE_BUILD)/6_grt.odb,$(LANE_BUILD)/stamps/5_cts $(LANE_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/grt.tcl,run-lane-grt)
+
+lane-route: lane-grt
+	$(call hashed_stage,vault_lane,6_route,$(LANE_BUILD)/6_route.odb,$(LANE_BUILD)/stamps/6_grt $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/route.tcl,run-lane-route)
 
 lane-final: lane-route
 	$(call hashed_stage,vault_lane,6_final,$(call FINAL_OUTPUTS,$(LANE_BUILD)),$(LANE_BUILD)/stamps/6_route $(LANE_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/final.tcl,run-lane-final)
@@ -77,7 +80,7 @@ lane-gds: lane-final
 	$(call hashed_stage,vault_lane,gds,$(LANE_BUILD)/6_final.gds,$(LANE_BUILD)/stamps/6_final $(FLOW_TCL)/gds.sh,run-lane-gds)
 
 lane-views: lane-final
-	$(call hashed_stage,vault_lane,views,$(LANE_VIEWS),$(LANE_BUILD)/stamps/6_final $(LANE_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/views.tcl,run-lane-views)
+	$(call hashed_stage,vault_lane,views,$(LANE_VIEWS),$(LANE_BUILD)/stamps/6_final $(LANE_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/edge.tcl $(FLOW_TCL)/views.tcl,run-lane-views)
 
 lane-check: lane-place
 	LEVEL=vault_lane BUILD_DIR=$(LANE_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -108,8 +111,14 @@ top-place: top-pdn
 top-cts: top-place
 	$(call hashed_stage,elver_dre,5_cts,$(TOP_BUILD)/5_cts.odb,$(TOP_BUILD)/stamps/4_place $(LANE_VIEWS) $(TOP_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/cts.tcl,run-top-cts)
 
-top-route: top-cts
-	$(call hashed_stage,elver_dre,6_route,$(TOP_BUILD)/6_route.odb,$(TOP_BUILD)/stamps/5_cts $(TOP_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/route.tcl,run-top-route)
+top-balance: top-cts
+	$(call hashed_stage,elver_dre,5_balance,$(TOP_BUILD)/5_balance.odb,$(TOP_BUILD)/stamps/5_cts $(LANE_VIEWS) $(TOP_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/edge.tcl $(FLOW_TCL)/balance.tcl,run-top-balance)
+
+top-grt: top-balance
+	$(call hashed_stage,elver_dre,6_grt,$(TOP_BUILD)/6_grt.odb,$(TOP_BUILD)/stamps/5_balance $(LANE_VIEWS) $(TOP_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/grt.tcl,run-top-grt)
+
+top-route: top-grt
+	$(call hashed_stage,elver_dre,6_route,$(TOP_BUILD)/6_route.odb,$(TOP_BUILD)/stamps/6_grt $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/route.tcl,run-top-route)
 
 top-final: top-route
 	$(call hashed_stage,elver_dre,6_final,$(call FINAL_OUTPUTS,$(TOP_BUILD)),$(TOP_BUILD)/stamps/6_route $(TOP_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/final.tcl,run-top-final)
@@ -131,9 +140,9 @@ top-image: top-place
 	$(call hashed_stage,elver_dre,image,$(TOP_BUILD)/reports/elver_dre_place.png,$(TOP_BUILD)/stamps/4_place $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/image.tcl $(FLOW_TCL)/layout_image.py,run-top-image)
 
 # Recipes behind the hashed stages
-.PHONY: run-lane-synth run-lane-floorplan run-lane-pdn run-lane-place run-lane-cts run-lane-early-views run-lane-route
+.PHONY: run-lane-synth run-lane-floorplan run-lane-pdn run-lane-place run-lane-cts run-lane-early-views run-lane-grt run-lane-route
 .PHONY: run-lane-final run-lane-gds run-lane-route-image run-lane-views run-lane-image
-.PHONY: run-top-synth run-top-floorplan run-top-pdn run-top-place run-top-cts run-top-route run-top-final run-top-gds
+.PHONY: run-top-synth run-top-floorplan run-top-pdn run-top-place run-top-cts run-top-balance run-top-grt run-top-route run-top-final run-top-gds
 .PHONY: run-top-route-image run-top-image
 
 run-lane-synth:
@@ -156,6 +165,9 @@ run-lane-image:
 
 run-lane-early-views:
 	$(call openroad_stage,vault_lane,$(LANE_SDC),views.tcl,early_views_SS,VIEW_CORNER=SS VIEW_SOURCE=5_cts VIEW_DIR=early)
+
+run-lane-grt:
+	$(call openroad_stage,vault_lane,$(LANE_SDC),grt.tcl,6_grt,ROUTE_SOURCE=5_cts)
 
 run-lane-route:
 	$(call openroad_stage,vault_lane,$(LANE_SDC),route.tcl,6_route)
@@ -192,6 +204,12 @@ run-top-image:
 
 run-top-cts:
 	$(call openroad_stage,elver_dre,$(TOP_SDC),cts.tcl,5_cts)
+
+run-top-balance:
+	$(call openroad_stage,elver_dre,$(TOP_SDC),balance.tcl,5_balance)
+
+run-top-grt:
+	$(call openroad_stage,elver_dre,$(TOP_SDC),grt.tcl,6_grt,ROUTE_SOURCE=5_balance)
 
 run-top-route:
 	$(call openroad_stage,elver_dre,$(TOP_SDC),route.tcl,6_route)

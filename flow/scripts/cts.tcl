@@ -17,9 +17,10 @@ set_dont_use $dont_use_cells
 # Take the macros' clock pins off their nets
 # The tree builder would give the macros a tree of their own, clocked well apart from the
 # registers that they exchange data with, so they join the register tree once it is built.
+# The lanes stay on the tree, which reads their own insertion from their views.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "vault_lane"} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -60,10 +61,16 @@ foreach clock [all_clocks] {
 # The builder's dummy loads stop it with CTS-0118 on this kit's views, so it adds none. Its
 # latency balancing follows clk_core into the vault multiplexer, where case analysis leaves no
 # path, and warns once for each vault register (CTS-0179).
+# At the top, -insertion_delay takes each lane's clock-tree path from its view, so that the top's
+# registers are clocked together with the lanes' registers, not with the lanes' clock pins.
 suppress_message CTS 179
 set tree_buffer BUFx12_ASAP7_75t_L
+set tree_options {}
+if {$level eq "elver_dre"} {
+  lappend tree_options -insertion_delay
+}
 clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer -sink_clustering_enable \
-  -repair_clock_nets -dont_use_dummy_load
+  -repair_clock_nets -dont_use_dummy_load {*}$tree_options
 
 # Nets below a clock net, through the tree buffers, that clock at least one flop
 proc register_leaves {root buffer} {

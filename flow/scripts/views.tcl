@@ -1,6 +1,7 @@
 # Lane abstract and timing view
 
 source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] edge.tcl]
 
 set corner $::env(VIEW_CORNER)
 set view_source $::env(VIEW_SOURCE)
@@ -37,6 +38,36 @@ if {$view_source eq "6_final"} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
+
+# Record the clk_core arrival of the core-edge registers and of every register
+# The top balances its own boundary registers to the first figure, and adds the others to its
+# insertion and skew through the hierarchy.
+set edge_names {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![is_core_edge_pin [$bterm getName]]} {
+    continue
+  }
+  foreach register [edge_registers [$bterm getNet] 4 [expr {[$bterm getIoType] eq "INPUT"}]] {
+    dict set edge_names [$register getName] 1
+  }
+}
+set edge_times {}
+set all_times {}
+dict for {pin clocks} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
+  set time [expr {1e12 * [lindex [dict values $clocks] 0]}]
+  lappend all_times $time
+  if {[dict exists $edge_names [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+    lappend edge_times $time
+  }
+}
+if {[llength $edge_times] == 0} {
+  error "no core-edge register found"
+}
+set arrival_file [open [file join $view_dir vault_lane_$corner.arrival] w]
+puts $arrival_file [format "edge_mean %.2f\nedge_registers %d\nall_min %.2f\nall_max %.2f\nall_registers %d" \
+  [expr {[tcl::mathop::+ {*}$edge_times] / [llength $edge_times]}] [llength $edge_times] \
+  [tcl::mathfunc::min {*}$all_times] [tcl::mathfunc::max {*}$all_times] [llength $all_times]]
+close $arrival_file
 
 # Write this corner's Liberty, and the abstract once
 write_timing_model -library_name vault_lane_$corner -cell_name vault_lane \
