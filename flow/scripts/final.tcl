@@ -10,6 +10,21 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set report_dir [file join $build_dir reports]
 
+# Write the hand-off views
+# The database and DEF go first, because extraction drops the router's patches.
+write_stage 6_final
+write_def [file join $build_dir 6_final.def]
+set physical_cells {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+      lappend physical_cells [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_cells [file join $build_dir 6_final.v]
+write_sdc [file join $build_dir 6_final.sdc]
+
 # Extract the routed wires
 # The kit gives one set of extraction rules, so every corner reads the same SPEF.
 define_process_corner -ext_model_index 0 X
@@ -18,12 +33,6 @@ write_spef [file join $build_dir 6_final.spef]
 foreach corner {SS TT FF} {
   read_spef -corner $corner [file join $build_dir 6_final.spef]
 }
-
-# Write the hand-off views
-write_stage 6_final
-write_def [file join $build_dir 6_final.def]
-write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} [file join $build_dir 6_final.v]
-write_sdc [file join $build_dir 6_final.sdc]
 
 # Report setup and hold at every corner on the extracted wires
 foreach corner {SS TT FF} {
