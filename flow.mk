@@ -20,6 +20,7 @@ LANE_VIEWS := $(LANE_BUILD)/vault_lane.lef $(foreach corner,SS TT FF,$(LANE_BUIL
 LANE_EARLY_VIEWS := $(LANE_BUILD)/early/vault_lane.lef $(LANE_BUILD)/early/vault_lane_SS.lib
 FINAL_OUTPUTS = $(1)/6_final.odb $(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef $(1)/6_final.sdc
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+STAGING_LEF := $(FLOW_ROOT)/build/kit/fakeregfile_128x64.lef
 
 include $(FLOW_ROOT)/flow/synth.mk
 
@@ -52,8 +53,13 @@ endef
 lane-synth:
 	$(call hashed_stage,vault_lane,1_synth,$(LANE_BUILD)/1_synth.v,$(LANE_RTL) $(FLOW_ROOT)/flow/vault_lane/config.mk $(LANE_SDC) $(FLOW_ROOT)/flow/synth.mk,run-lane-synth)
 
-lane-floorplan: lane-synth
-	$(call hashed_stage,vault_lane,2_floorplan,$(LANE_BUILD)/2_floorplan.odb,$(LANE_BUILD)/stamps/1_synth $(LANE_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/floorplan.tcl $(FLOW_ROOT)/flow/vault_lane/floorplan.tcl,run-lane-floorplan)
+# Run-time abstract of the staging register file
+$(STAGING_LEF): $(FLOW_TCL)/macro_lef.py $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+	mkdir -p $(dir $@)
+	python3 $(FLOW_TCL)/macro_lef.py $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $@
+
+lane-floorplan: lane-synth $(STAGING_LEF)
+	$(call hashed_stage,vault_lane,2_floorplan,$(LANE_BUILD)/2_floorplan.odb,$(LANE_BUILD)/stamps/1_synth $(STAGING_LEF) $(LANE_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/floorplan.tcl $(FLOW_ROOT)/flow/vault_lane/floorplan.tcl,run-lane-floorplan)
 
 lane-pdn: lane-floorplan
 	$(call hashed_stage,vault_lane,3_pdn,$(LANE_BUILD)/3_pdn.odb,$(LANE_BUILD)/stamps/2_floorplan $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/pdn.tcl,run-lane-pdn)
@@ -176,7 +182,7 @@ run-lane-final:
 	$(call openroad_stage,vault_lane,$(LANE_SDC),final.tcl,6_final)
 
 run-lane-gds:
-	$(FLOW_TCL)/gds.sh $(LANE_BUILD) vault_lane "$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef" ""
+	$(FLOW_TCL)/gds.sh $(LANE_BUILD) vault_lane "$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(STAGING_LEF)" ""
 
 run-lane-route-image:
 	$(call openroad_stage,vault_lane,$(LANE_SDC),image.tcl,route_image,IMAGE_STAGE=6_final)

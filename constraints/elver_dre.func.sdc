@@ -122,6 +122,9 @@ set_false_path -hold -from $held_response -to [get_clocks pclk]
 # Scan chain ends
 # scan_en is held at 0, so the chains never shift and their ends carry no data
 # for any clock. Bound them like static pins and leave their hold unchecked.
+# The lanes' timing views check their chain inputs whatever scan_en is, so the
+# inputs get an arrival on clk_core for those checks to count from.
+set_input_delay 0 -clock clk_core [get_ports scan_in*]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
 set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]

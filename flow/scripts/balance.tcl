@@ -91,6 +91,7 @@ dict for {lane registers} $lanes {
 }
 
 # Repair hold on the balanced tree, then legalize
+flow_hold_exceptions
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 optimize_mirroring

@@ -61,16 +61,12 @@ foreach clock [all_clocks] {
 # The builder's dummy loads stop it with CTS-0118 on this kit's views, so it adds none. Its
 # latency balancing follows clk_core into the vault multiplexer, where case analysis leaves no
 # path, and warns once for each vault register (CTS-0179).
-# At the top, -insertion_delay takes each lane's clock-tree path from its view, so that the top's
+# At the top, the builder takes each lane's clock-tree path from its view, so that the top's
 # registers are clocked together with the lanes' registers, not with the lanes' clock pins.
 suppress_message CTS 179
 set tree_buffer BUFx12_ASAP7_75t_L
-set tree_options {}
-if {$level eq "elver_dre"} {
-  lappend tree_options -insertion_delay
-}
 clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer -sink_clustering_enable \
-  -repair_clock_nets -dont_use_dummy_load {*}$tree_options
+  -repair_clock_nets -dont_use_dummy_load
 
 # Nets below a clock net, through the tree buffers, that clock at least one flop
 proc register_leaves {root buffer} {
@@ -135,6 +131,7 @@ estimate_parasitics -placement
 # Hold keeps 10 ps in hand, because flat timing reads hold inside a block 4 to 6 ps worse than
 # the block alone.
 repair_timing -setup -verbose
+flow_hold_exceptions
 repair_timing -hold -hold_margin 10 -verbose
 
 # Legalize and check

@@ -20,8 +20,7 @@ connect_supplies
 check_placement -verbose
 
 # Route in detail
-detailed_route -output_drc [file join $report_dir 6_route_drc.rpt] -bottom_routing_layer $min_layer \
-  -top_routing_layer $max_layer -droute_end_iter 64 -verbose 1
+detailed_route -output_drc [file join $report_dir 6_route_drc.rpt] -droute_end_iter 64 -verbose 1
 check_antennas -report_file [file join $report_dir 6_route_antenna.rpt]
 
 write_stage 6_route
