@@ -8,7 +8,8 @@ CI_OUT := $(ROOT)/build/ci
 
 include $(ROOT)/flow.mk
 
-.PHONY: all lint bench mutants model early ci ci-function ci-flow ci-early clean help
+.PHONY: all lint bench mutants model formal early ci ci-function ci-flow ci-early clean help
+.PHONY: flat-timing hold-summary area-report clocks-final checks signoff
 
 all: lint bench
 
@@ -21,6 +22,8 @@ help:
 	@echo "make lane-cts    lane clock trees, then lane-views, lane-clocks, lane-check, lane-image"
 	@echo "make top-place   top flow through placement, then top-check, top-image"
 	@echo "make early       signoff --early on both levels"
+	@echo "make signoff     both levels to GDS, whole sign-off, then every own check"
+	@echo "make checks      own checks on the routed levels (scan shift, four-state, flat timing, hold, area, clocks)"
 	@echo "make ci          everything that CI runs"
 
 # Lint every RTL file of the top, lanes included
@@ -45,6 +48,11 @@ bench:
 mutants:
 	$(SIGNOFF) run signoff/elver_dre.toml --only lock,design,bench,mutants -j $(JOBS) --out $(CI_OUT)/elver_dre-mutants
 
+# Writer preparation proof; the wrong and unheld tasks must fail
+formal:
+	@mkdir -p build/formal
+	cd formal && sby -f --prefix $(ROOT)/build/formal/lane_writer_prep lane_writer_prep.sby
+
 # Region-lock models
 model:
 	$(MAKE) -C murphi all
@@ -65,6 +73,45 @@ ci-function: mutants
 ci-flow: lane-place lane-check
 
 ci-early: early
+
+# Checks beyond sign-off, on the routed levels
+# Flat timing comes before the hold summary, which reads its results.
+flat-timing:
+	scripts/flat_timing.sh
+
+hold-summary:
+	scripts/hold_summary.sh
+
+area-report:
+	@status=0; for level in vault_lane elver_dre; do \
+	  LEVEL=$$level BUILD_DIR=$(ROOT)/build/$$level $(OPENROAD) -no_init -no_splash -exit \
+	    $(ROOT)/scripts/area_report.tcl || status=1; \
+	done; exit $$status
+
+clocks-final:
+	@status=0; \
+	LEVEL=vault_lane BUILD_DIR=$(LANE_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(LANE_BUILD)/1_synth.v \
+	  SDC_FILE=$(LANE_SDC) NUM_CORES=4 CLOCK_DB=$(LANE_BUILD)/6_final.odb SPEF_FILE=$(LANE_BUILD)/6_final.spef \
+	  REPORT=$(LANE_BUILD)/reports/clocks_final.txt $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl || status=1; \
+	LEVEL=elver_dre BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(TOP_BUILD)/1_synth.v \
+	  SDC_FILE=$(TOP_SDC) NUM_CORES=4 CLOCK_DB=$(TOP_BUILD)/6_final.odb SPEF_FILE=$(TOP_BUILD)/6_final.spef \
+	  REPORT=$(TOP_BUILD)/reports/clocks_final.txt $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl || status=1; \
+	exit $$status
+
+checks:
+	@status=0; \
+	for target in lane-check top-check clocks-final scan-shift four-state flat-timing hold-summary area-report formal; do \
+	  echo "checks: $$target"; $(MAKE) --no-print-directory $$target || { echo "checks: $$target FAILED"; status=1; }; \
+	done; exit $$status
+
+# Whole sign-off of both levels from a clean checkout, then the project's own checks
+# The lane's run stays in build/signoff, where the top's levels check reads it.
+signoff: lane-gds lane-views top-gds lane-route-image top-route-image
+	@status=0; \
+	$(SIGNOFF) run signoff/vault_lane.toml -j $(JOBS) || status=1; \
+	$(SIGNOFF) run signoff/elver_dre.toml -j $(JOBS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/vault_lane build/elver_dre build/ci build/murphi build/signoff

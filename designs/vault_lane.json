@@ -84,7 +84,11 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency +seed=1",
+      "+test=transpose +seed=2",
+      "+test=resets +seed=4",
+      "+test=testmode"
     ]
   },
   "spec": "doc/specification.rst",

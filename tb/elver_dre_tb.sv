@@ -723,6 +723,10 @@ module elver_dre_tb;
     void'(send_strided(OP_GATHER, region(10, 0), region(11, 0), 1024, 1, 1'b0));
     wait_idle(4000.0, "copy at the covered round trip");
     note($sformatf("16 KB copy at round trip %0d: %0d vclk0 cycles", COVERED_ROUND_TRIP, close_window()));
+
+    // Scatter with a stride of eight, which writes every beat into one vault
+    void'(send_strided(OP_SCATTER, region(12, 0), region(13, 5), 48, 8, 1'b0));
+    wait_idle(4000.0, "scatter into vault 5");
   endtask
 
   // Back-to-back descriptors and a chain of dependent ones
@@ -764,6 +768,65 @@ module elver_dre_tb;
                          region(40 + k % 4, 16 * k + 3), $urandom_range(1, 6), 1, 1'b0));
     end
     wait_idle(20000.0, "sixty small descriptors");
+  endtask
+
+  // Copy behind a flight of 352 beats at every destination, with every vault write stalled
+  // A stalled lane still drains about 66 slots into its outbound FIFO and vault port, so the copy's
+  // first slot lies about 286 past the drain, which the 8-bit window test reads as 30. Only the flight
+  // order keeps the copy's beats out of the staging entries that the older flight still fills.
+  // Each odd source sends the copy's beats to two destinations in turn, and only the first of them can
+  // take a beat early, so a pass judges the four destinations from lane first. Lane spare, outside
+  // them, carries the descriptors that put the copy into the wanted flight.
+  task automatic second_flight(int flight, int first, int spare, int slot, int hold);
+    bit [5:0] early;
+    bit [5:0] copy;
+    bit [5:0] big;
+    realtime start;
+    note($sformatf("copy in flight %0d behind 352 beats at lanes %0d to %0d", flight, first, first + 3));
+    vault_write_ready_pct = '{default: 0};
+
+    // Take the flights below the copy's
+    early = '0;
+    if (flight == 0) begin
+      early = send_strided(OP_PERMUTE, region(slot + 2, spare), region(slot + 3, spare), 1, 1, 1'b0);
+    end
+    for (int k = 0; k + 1 < flight; k++) begin
+      void'(send_strided(OP_PERMUTE, region(slot + 2, 8 * k + spare), region(slot + 3, 8 * k + spare), 1, 1,
+                         1'b0));
+    end
+
+    // Read the long flight from the even vaults
+    big = send_strided(OP_GATHER, region(slot, 0), region(slot + 1, 0), 2816, 2, 1'b0);
+    start = $realtime;
+    while (!(find_record(big) >= 0 && records[find_record(big)].started) && $realtime - start < 2000.0) begin
+      @(posedge core_clk);
+    end
+
+    // Free flight 0 again once the long flight holds flight 1
+    if (flight == 0) begin
+      vault_write_ready_pct[spare] = 100;
+      while (id_busy[early] && $realtime - start < 2000.0) begin
+        @(posedge core_clk);
+      end
+      if (id_busy[early]) begin
+        fail($sformatf("flight 0 still busy %0.0f ns after the long flight started", $realtime - start));
+      end
+    end
+
+    // Read the copy from the odd vaults and let its beats reach the crossbar
+    copy = send_strided(OP_GATHER, region(slot + 4, 1), region(slot + 5, first), 16, 2, 1'b0);
+    while (!(find_record(copy) >= 0 && records[find_record(copy)].started) && $realtime - start < 4000.0) begin
+      @(posedge core_clk);
+    end
+    if (find_record(copy) < 0 || !records[find_record(copy)].started) begin
+      fail($sformatf("copy in flight %0d never started reading", flight));
+    end
+    cycles(hold);
+    if (find_record(big) < 0 || find_record(copy) < 0) begin
+      fail($sformatf("copy in flight %0d or its older flight completed while every drain was stalled", flight));
+    end
+    vault_write_ready_pct = '{default: 100};
+    wait_idle(6000.0, $sformatf("copy in flight %0d", flight));
   endtask
 
   // Tall transpose with an 8 KB destination pitch and edge tiles
@@ -808,6 +871,19 @@ module elver_dre_tb;
       void'(send_transpose(region(24, k), region(25 + k % 4, 7 - k), 4 * k + 2, 10 - k, 1, 1, 1'b0));
     end
     wait_idle(8000.0, "offset tiles");
+
+    // Copy as the second flight at a destination, in each of the four flights
+    for (int vault = 0; vault < 8; vault++) begin
+      vault_latency_min[vault] = 4;
+      vault_latency_max[vault] = 12;
+      vault_response_pct[vault] = 100;
+      vault_read_ready_pct[vault] = 100;
+    end
+
+    // Hold the last pass until the even lanes' inbound FIFOs are full and their trackers keep a beat
+    for (int pass = 0; pass < 8; pass++) begin
+      second_flight(pass / 2, pass % 2 == 0 ? 0 : 4, pass % 2 == 0 ? 5 : 2, 40 + 8 * pass, pass == 7 ? 900 : 300);
+    end
   endtask
 
   // Host-lock requests in every cycle across claims, releases and a core reset
@@ -994,6 +1070,16 @@ module elver_dre_tb;
       cycles(100);
       u_apb.expect_read(REG_SCRATCH, scratch, '1, 1'b0);
     end
+
+    // APB reset of two pclk, below the minimum but seen on two edges
+    // The coupling echo cannot come back within so short a pulse, so the bridge waits for it
+    // after the reset has ended.
+    write_register(REG_SCRATCH, 32'h8888_0002);
+    cycles(int'($urandom_range(0, 20)));
+    reset_apb(2 * PCLK_PERIOD_NS);
+    u_apb.expect_read(REG_SCRATCH, 32'h8888_0002, '1, 1'b0);
+    write_register(REG_SCRATCH, 32'h8888_0003);
+    u_apb.expect_read(REG_SCRATCH, 32'h8888_0003, '1, 1'b0);
     void'(send_strided(OP_PERMUTE, region(3, 0), region(13, 0), 40, 1, 1'b0));
     wait_idle(3000.0, "descriptor after the APB tests");
     u_apb.expect_read(REG_DONE_COUNT, 1, '1, 1'b0);
@@ -1068,6 +1154,54 @@ module elver_dre_tb;
     if (completions_aborted != aborted + 1 || completions_ok != ok_before) begin
       fail($sformatf("lane %0d alone across a vault %0d reset: %0d aborted and %0d OK, expected one abort", lane,
                      other, completions_aborted - aborted, completions_ok - ok_before));
+    end
+  endtask
+
+  // Hold four one-lane descriptors, one in each flight, and abort them all by a reset of a fifth vault
+  task automatic four_flight_abort(int first);
+    int aborted;
+    int ok_before;
+    int other;
+    bit [7:0] held;
+    realtime start;
+    other = (first + 5) % 8;
+    aborted = completions_aborted;
+    ok_before = completions_ok;
+    held = '0;
+    for (int flight = 0; flight < 4; flight++) begin
+      int lane;
+      lane = (first + flight) % 8;
+      held[lane] = 1'b1;
+      vault_read_ready_pct[lane] = 0;
+      void'(send_strided(OP_PERMUTE, region(20 + flight, lane), region(24 + flight, lane), 1, 1, 1'b0));
+    end
+
+    // Wait until every held lane offers its read
+    start = $realtime;
+    while ((rd_req_valid & held) != held && $realtime - start < 1000.0) begin
+      @(posedge core_clk);
+    end
+    if ((rd_req_valid & held) != held || records.size() != 4) begin
+      fail($sformatf("lanes %08b: reads offered %08b with %0d descriptors outstanding, so the case was not exercised",
+                     held, rd_req_valid & held, records.size()));
+    end
+
+    // Reset the fifth vault while each flight still waits for its lane
+    reset_vault(other, 2 * VAULT_RESET_MIN_NS);
+    cycles(100);
+    if (records.size() != 4) begin
+      fail($sformatf("lanes %08b: %0d of 4 descriptors ended while their reads were still held", held,
+                     4 - records.size()));
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      if (held[lane]) begin
+        vault_read_ready_pct[lane] = 100;
+      end
+    end
+    wait_idle(3000.0, $sformatf("four flights on lanes %08b across a vault %0d reset", held, other));
+    if (completions_aborted != aborted + 4 || completions_ok != ok_before) begin
+      fail($sformatf("four flights on lanes %08b: %0d aborted and %0d OK, expected four aborts", held,
+                     completions_aborted - aborted, completions_ok - ok_before));
     end
   endtask
 
@@ -1206,6 +1340,12 @@ module elver_dre_tb;
     for (int lane = 0; lane < 8; lane++) begin
       note($sformatf("descriptor on lane %0d alone across a vault %0d reset", lane, (lane + 3) % 8));
       single_lane_abort(lane);
+    end
+
+    // Every flight aborted with each lane as its last
+    for (int first = 0; first < 8; first++) begin
+      note($sformatf("four flights from lane %0d across a vault %0d reset", first, (first + 5) % 8));
+      four_flight_abort(first);
     end
 
     // Skipped lanes keep their destination slots
