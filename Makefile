@@ -10,6 +10,7 @@ include $(ROOT)/flow.mk
 
 .PHONY: all lint bench mutants model formal early ci ci-function ci-flow ci-early clean help
 .PHONY: flat-timing hold-summary area-report clocks-final checks signoff
+.PHONY: scan-shift lane-scan-shift top-scan-shift four-state
 
 all: lint bench
 
@@ -73,6 +74,19 @@ ci-function: mutants
 ci-flow: lane-place lane-check
 
 ci-early: early
+
+# Scan shift through every chain of the final netlists
+lane-scan-shift: lane-final
+	python3 scripts/scan_shift.py vault_lane --out $(ROOT)/build/checks/scan_shift/vault_lane
+
+top-scan-shift: top-final lane-final
+	python3 scripts/scan_shift.py elver_dre --out $(ROOT)/build/checks/scan_shift/elver_dre
+
+scan-shift: lane-scan-shift top-scan-shift
+
+# Control outputs known after reset, on the RTL and the synthesized netlists
+four-state: lane-synth top-synth
+	OUT=$(ROOT)/build/checks/four_state scripts/four_state.sh
 
 # Checks beyond sign-off, on the routed levels
 # Flat timing comes before the hold summary, which reads its results.

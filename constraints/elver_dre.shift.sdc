@@ -60,3 +60,11 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports prst_n]
 set_false_path -hold -from [get_ports prst_n]
+
+# Crossing endpoints
+# The synchronizer first stages take their inputs from another clock in
+# functional mode, with a bounded wire and no hold check. In shift every scan
+# flop loads its scan input, so these inputs are not sampled. Leave their hold
+# unchecked here too. The scan shift simulation checks every chain bit for bit.
+set crossing_ends [get_pins *meta*/D]
+set_false_path -hold -to $crossing_ends

@@ -35,6 +35,34 @@ foreach {iterm net} $macro_clock_pins {
 }
 puts "Took [expr {[llength $macro_clock_pins] / 2}] macro clock pins off the clock nets"
 
+# Take the test legs of the clock multiplexers off the clock ports' nets
+# The builder would balance such a leg against the registers of the same port, which put eleven
+# delay buffers ahead of the lane's vault multiplexer and clocked the vault registers 420 ps after
+# the core registers in shift. Each leg joins its port's net again once the trees are built.
+set clock_legs {}
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    set port_net [[$block findBTerm [get_full_name $port]] getNet]
+    set registers 0
+    set legs {}
+    foreach iterm [$port_net getITerms] {
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(SDF|DFF|ICG)} $master_name] || [[[$iterm getInst] getMaster] isBlock]} {
+        incr registers
+      } elseif {[$iterm isInputSignal]} {
+        lappend legs $iterm
+      }
+    }
+    if {$registers > 0} {
+      foreach iterm $legs {
+        $iterm disconnect
+        lappend clock_legs $iterm $port_net
+        puts "Took [[$iterm getInst] getName]/[[$iterm getMTerm] getName] off [$port_net getName] for the tree"
+      }
+    }
+  }
+}
+
 # Size up single-drive gates that the clock ports drive
 # Synthesis maps the vault clock multiplexer to an AO21x1, which took 80 ps at SS to drive the
 # root buffers, so each such gate takes the x2 LVT cell of its function.
@@ -92,6 +120,11 @@ proc register_leaves {root buffer} {
     }
   }
   return $leaves
+}
+
+# Put the multiplexer legs back on their ports' nets, ahead of the trees
+foreach {iterm port_net} $clock_legs {
+  $iterm connect $port_net
 }
 
 # Hang each macro clock pin on the nearest leaf net of its register tree

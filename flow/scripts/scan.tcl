@@ -96,6 +96,33 @@ proc scan_walk {flops band} {
   return $ordered
 }
 
+# Remove a net left with no load, and the buffers and tie cell that drove only it
+# The RTL ties each chain end low, and synthesis may have put a buffer between the tie cell and
+# the port.
+proc scan_drop_dead_driver {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        return
+      }
+    }
+    odb::dbNet_destroy $net
+    if {$driver eq ""} {
+      return
+    }
+    set master_name [[$driver getMaster] getName]
+    if {![regexp {^(TIE|BUF|HB)} $master_name]} {
+      error "scan_out was driven by [$driver getName] ($master_name)"
+    }
+    set input [expr {[string match TIE* $master_name] ? "NULL" : [[$driver findITerm A] getNet]}]
+    odb::dbInst_destroy $driver
+    set net $input
+  }
+}
+
 # Stitch the chains of this level: scan_in[first +i] to scan_out[first +i], for count chains
 proc stitch_scan_chains {first count report} {
   global block scan_band_um
@@ -232,22 +259,7 @@ proc stitch_scan_chains {first count report} {
     set old [$out_port getNet]
     if {$old ne "NULL"} {
       $out_port disconnect
-      # The RTL ties the chain end low: drop the tie cell that drove it alone
-      set loads 0
-      set ties {}
-      foreach iterm [$old getITerms] {
-        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-          lappend ties [$iterm getInst]
-        } else {
-          incr loads
-        }
-      }
-      if {$loads == 0 && [llength [$old getBTerms]] == 0} {
-        foreach tie $ties {
-          odb::dbInst_destroy $tie
-        }
-        odb::dbNet_destroy $old
-      }
+      scan_drop_dead_driver $old
     }
     $out_port connect $net
 

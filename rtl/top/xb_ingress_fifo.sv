@@ -85,8 +85,10 @@ module xb_ingress_fifo
     input logic [LANES-1:0][SLOT_W-1:0]  pointers,
     input logic [LANES-1:0][FLIGHTS-1:0] open_flights
   );
-    logic window_open;
-    window_open = in_window(slot, tile, dst, pointers) && open_flights[dst][flight];
+    logic                window_open;
+    logic [FLIGHTS-1:0]  dst_flights;
+    dst_flights = open_flights[dst];
+    window_open = in_window(slot, tile, dst, pointers) && dst_flights[flight];
     return window_open && (!tile || (row == 2'd0 && tile_complete));
   endfunction
 
