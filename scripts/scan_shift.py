@@ -467,7 +467,7 @@ def main():
     started = time.time()
     build = os.path.join(ROOT, "build")
     level = args.level
-    netlist = args.netlist or os.path.join(build, level, "6_final.v")
+    netlist = os.path.abspath(args.netlist or os.path.join(build, level, "6_final.v"))
 
     # Write the cell models alone, for other gate-level simulations
     if args.cell_models:
@@ -515,7 +515,7 @@ def main():
     macro_pins = {}
     lane_chain_ports = {}
     if level == "elver_dre":
-        lane_netlist = args.lane_netlist or os.path.join(build, "vault_lane", "6_final.v")
+        lane_netlist = os.path.abspath(args.lane_netlist or os.path.join(build, "vault_lane", "6_final.v"))
         if lane_netlist.endswith(".odb"):
             lane_netlist = netlist_from_database(lane_netlist, out_dir, "vault_lane")
         if not os.path.isfile(lane_netlist):
