@@ -8,7 +8,7 @@ CI_OUT := $(ROOT)/build/ci
 
 include $(ROOT)/flow.mk
 
-.PHONY: all lint bench mutants model formal early ci ci-function ci-flow ci-early clean help
+.PHONY: all lint bench mutants model formal early ci ci-function ci-flow ci-early ci-checks clean help
 .PHONY: flat-timing hold-summary area-report clocks-final checks signoff
 .PHONY: scan-shift lane-scan-shift top-scan-shift four-state
 
@@ -64,9 +64,9 @@ early: lane-place top-synth
 	$(SIGNOFF) run signoff/elver_dre.toml --early build/elver_dre/1_synth.v -j $(JOBS) --out $(CI_OUT)/elver_dre-early
 
 # Continuous integration
-# The five steps stop make at their first failure, so the summary prints only when all have passed
-ci: ci-function ci-flow ci-early
-	@echo "ci: 5 passed, 0 failed"
+# The seven steps stop make at their first failure, so the summary prints only when all have passed
+ci: ci-function ci-flow ci-early ci-checks
+	@echo "ci: 7 passed, 0 failed"
 
 ci-function: mutants
 	$(SIGNOFF) run signoff/vault_lane.toml --only lock,design,bench -j $(JOBS) --out $(CI_OUT)/vault_lane-function
@@ -74,6 +74,8 @@ ci-function: mutants
 ci-flow: lane-place lane-check
 
 ci-early: early
+
+ci-checks: four-state formal
 
 # Scan shift through every chain of the final netlists
 lane-scan-shift: lane-final

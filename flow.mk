@@ -12,7 +12,9 @@ FLOW_TCL := $(FLOW_ROOT)/flow/scripts
 LANE_BUILD := $(FLOW_ROOT)/build/vault_lane
 TOP_BUILD := $(FLOW_ROOT)/build/elver_dre
 LANE_SDC := $(FLOW_ROOT)/constraints/vault_lane.func.sdc
+LANE_SHIFT_SDC := $(FLOW_ROOT)/constraints/vault_lane.shift.sdc
 TOP_SDC := $(FLOW_ROOT)/constraints/elver_dre.func.sdc
+TOP_SHIFT_SDC := $(FLOW_ROOT)/constraints/elver_dre.shift.sdc
 COMMON_RTL = $(sort $(wildcard $(FLOW_ROOT)/rtl/common/*.sv))
 LANE_RTL = $(COMMON_RTL) $(sort $(wildcard $(FLOW_ROOT)/rtl/lane/*.sv))
 TOP_RTL = $(COMMON_RTL) $(sort $(wildcard $(FLOW_ROOT)/rtl/top/*.sv))
@@ -44,9 +46,9 @@ define hashed_stage
 @$(STAGE) $(FLOW_ROOT)/build/$(1)/stamps/$(2) "$(3)" "$(4)" $(MAKE) --no-print-directory -f $(FLOW_MK) $(5)
 endef
 
-.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-early-views lane-grt lane-route lane-final lane-gds
+.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-early-views lane-shift lane-grt lane-route lane-final lane-gds
 .PHONY: lane-views lane-check lane-clocks lane-image lane-route-image
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-balance top-grt top-route top-final top-gds top-check top-clocks
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-balance top-shift top-grt top-route top-final top-gds top-check top-clocks
 .PHONY: top-image top-route-image
 
 # Vault lane
@@ -73,8 +75,11 @@ lane-cts: lane-place
 lane-early-views: lane-cts
 	$(call hashed_stage,vault_lane,early_views,$(LANE_EARLY_VIEWS),$(LANE_BUILD)/stamps/5_cts $(LANE_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/edge.tcl $(FLOW_TCL)/views.tcl,run-lane-early-views)
 
-lane-grt: lane-cts
-	$(call hashed_stage,vault_lane,6_grt,$(LANE_BUILD)/6_grt.odb,$(LANE_BUILD)/stamps/5_cts $(LANE_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/grt.tcl,run-lane-grt)
+lane-shift: lane-cts
+	$(call hashed_stage,vault_lane,5_shift,$(LANE_BUILD)/5_shift.odb,$(LANE_BUILD)/stamps/5_cts $(LANE_SHIFT_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/shift.tcl,run-lane-shift)
+
+lane-grt: lane-shift
+	$(call hashed_stage,vault_lane,6_grt,$(LANE_BUILD)/6_grt.odb,$(LANE_BUILD)/stamps/5_shift $(LANE_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/grt.tcl,run-lane-grt)
 
 lane-route: lane-grt
 	$(call hashed_stage,vault_lane,6_route,$(LANE_BUILD)/6_route.odb,$(LANE_BUILD)/stamps/6_grt $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/route.tcl,run-lane-route)
@@ -120,8 +125,11 @@ top-cts: top-place
 top-balance: top-cts
 	$(call hashed_stage,elver_dre,5_balance,$(TOP_BUILD)/5_balance.odb,$(TOP_BUILD)/stamps/5_cts $(LANE_VIEWS) $(TOP_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/edge.tcl $(FLOW_TCL)/balance.tcl,run-top-balance)
 
-top-grt: top-balance
-	$(call hashed_stage,elver_dre,6_grt,$(TOP_BUILD)/6_grt.odb,$(TOP_BUILD)/stamps/5_balance $(LANE_VIEWS) $(TOP_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/grt.tcl,run-top-grt)
+top-shift: top-balance
+	$(call hashed_stage,elver_dre,5_shift,$(TOP_BUILD)/5_shift.odb,$(TOP_BUILD)/stamps/5_balance $(LANE_VIEWS) $(TOP_SHIFT_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/shift.tcl,run-top-shift)
+
+top-grt: top-shift
+	$(call hashed_stage,elver_dre,6_grt,$(TOP_BUILD)/6_grt.odb,$(TOP_BUILD)/stamps/5_shift $(LANE_VIEWS) $(TOP_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/grt.tcl,run-top-grt)
 
 top-route: top-grt
 	$(call hashed_stage,elver_dre,6_route,$(TOP_BUILD)/6_route.odb,$(TOP_BUILD)/stamps/6_grt $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/route.tcl,run-top-route)
@@ -146,9 +154,9 @@ top-image: top-place
 	$(call hashed_stage,elver_dre,image,$(TOP_BUILD)/reports/elver_dre_place.png,$(TOP_BUILD)/stamps/4_place $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/image.tcl $(FLOW_TCL)/layout_image.py,run-top-image)
 
 # Recipes behind the hashed stages
-.PHONY: run-lane-synth run-lane-floorplan run-lane-pdn run-lane-place run-lane-cts run-lane-early-views run-lane-grt run-lane-route
+.PHONY: run-lane-synth run-lane-floorplan run-lane-pdn run-lane-place run-lane-cts run-lane-early-views run-lane-shift run-lane-grt run-lane-route
 .PHONY: run-lane-final run-lane-gds run-lane-route-image run-lane-views run-lane-image
-.PHONY: run-top-synth run-top-floorplan run-top-pdn run-top-place run-top-cts run-top-balance run-top-grt run-top-route run-top-final run-top-gds
+.PHONY: run-top-synth run-top-floorplan run-top-pdn run-top-place run-top-cts run-top-balance run-top-shift run-top-grt run-top-route run-top-final run-top-gds
 .PHONY: run-top-route-image run-top-image
 
 run-lane-synth:
@@ -172,8 +180,11 @@ run-lane-image:
 run-lane-early-views:
 	$(call openroad_stage,vault_lane,$(LANE_SDC),views.tcl,early_views_SS,VIEW_CORNER=SS VIEW_SOURCE=5_cts VIEW_DIR=early)
 
+run-lane-shift:
+	$(call openroad_stage,vault_lane,$(LANE_SDC),shift.tcl,5_shift,SHIFT_SOURCE=5_cts SHIFT_SDC_FILE=$(LANE_SHIFT_SDC))
+
 run-lane-grt:
-	$(call openroad_stage,vault_lane,$(LANE_SDC),grt.tcl,6_grt,ROUTE_SOURCE=5_cts)
+	$(call openroad_stage,vault_lane,$(LANE_SDC),grt.tcl,6_grt,ROUTE_SOURCE=5_shift)
 
 run-lane-route:
 	$(call openroad_stage,vault_lane,$(LANE_SDC),route.tcl,6_route)
@@ -214,8 +225,11 @@ run-top-cts:
 run-top-balance:
 	$(call openroad_stage,elver_dre,$(TOP_SDC),balance.tcl,5_balance)
 
+run-top-shift:
+	$(call openroad_stage,elver_dre,$(TOP_SDC),shift.tcl,5_shift,SHIFT_SOURCE=5_balance SHIFT_SDC_FILE=$(TOP_SHIFT_SDC))
+
 run-top-grt:
-	$(call openroad_stage,elver_dre,$(TOP_SDC),grt.tcl,6_grt,ROUTE_SOURCE=5_balance)
+	$(call openroad_stage,elver_dre,$(TOP_SDC),grt.tcl,6_grt,ROUTE_SOURCE=5_shift)
 
 run-top-route:
 	$(call openroad_stage,elver_dre,$(TOP_SDC),route.tcl,6_route)

@@ -66,6 +66,8 @@ The top is a rectangle of about 2.9:1. A head column of about 50 um at the west 
 
 A lane is a rectangle of 1.8:1 at 52% starting utilization. The plan put it at about 150 x 83 um, and the top at about 690 x 240 um, for an estimate of 22,000 cells and six macros per lane. The lane synthesizes to about 39,000 cells (see Throughput and sizing), so the floorplan scripts derive both outlines and the lane's bands from the synthesized areas. The bands are sized by area, not in thirds. The vault side holds most of the registers, so it gets the outer band along the vault edge (about 45 um in the plan, where the tracker alone took about 2,450 um2 of flip-flops at a depth of 48). The four FIFO macros stand in the middle, each pair stacked end to end on its short edge with the pins toward the logic, because a macro blocks M1 to M4 and all its 208 signal pins lie on one 28 um side. The core band of about 25 um holds the core side with its boundary registers along the inner edge, and the staging pair sits beside the permute stage. Lanes route on M1 to M6 with supply pins on M6, with denser straps over the macros.
 
+The staging pair lies on its long edge, so its pins face the core band, and the router reaches each pin with a via from M5. The kit's abstract of the 128 x 64 register file starts its M4 supply bars 24 nm from the pin edge, which leaves a pin beside a bar with no legal via (see run r12). The flow therefore places and routes the register file on a run-time copy of its abstract with the bars starting 48 nm further in, written by ``flow/scripts/macro_lef.py``, and sign-off reads the same copy. The register file has no layout, so the copy changes no drawn geometry. The FIFO register files (64 x 64) are routed on the kit's own abstract.
+
 Static IR drop (2% per rail) is shared as 0.5% in a lane and 1.5% in the top. The macro powers used are 1.2 mW (64x64), 2.0 mW (128x64) and 3.5 mW (64x256). A 2.0 mW macro draws about 3 mA, so a lane's 3.5 mV share cannot be met with one or two straps over it.
 
 .. list-table:: Clocks
@@ -96,7 +98,9 @@ Every clock is asynchronous to every other in ``func``. The only crossings are t
 
 The ``clk_core`` trunk runs along the spine from the west edge. Its insertion delay through the hierarchy is at most 595 ps, about 280 ps in the top trunk and 295 ps in a lane, with at most 100 ps of skew, so every top flop is clocked at 495 ps or later. The other domains have at most 350 ps of insertion and 80 ps of skew. Each ``vclkN`` enters from the die edge straight into its lane. About 2,900 bits pass between a top register and a lane register with no logic between them, so the top's boundary registers are balanced to the lane model's boundary-register clock arrival within 10 ps at SS and at FF.
 
-In ``shift``, ``test_mode`` and ``scan_en`` are 1. A multiplexer at the top's clock entry puts ``scan_clk`` on the clk_core and pclk trees. Inside each lane, the vclk root multiplexer selects the lane's ``clk_core`` pin, so scan_clk reaches both trees of a lane from one pin. ``test_mode`` and ``scan_en`` have no register, no reset and no chain position. Each lane has 8 chains and the top 4. Chains never mix clock domains and never end on the first stage of a synchronizer. The insertion targets apply to the functional clocks. Hold is checked in both modes at every corner, because scan_clk reaches the vault flops about 690 ps after it enters the top.
+The top's tree is built for its own registers first. Each lane's ``clk_core`` pin then joins the tree net that arrives earliest enough for the lane's core-edge registers, which sit a known time behind the pin (written with the lane's timing views), to meet the top's registers, and the balance stage delays each pin with buffers until the two meet within 4 ps at SS. A lane's ``vclk`` pin stays on its port. Each clock multiplexer of the top is held in a small fence beside its clock pin, and the test leg of the lane's vault multiplexer joins the ``clk_core`` port net after the trees are built, so that the builder does not balance it against the core registers.
+
+In ``shift``, ``test_mode`` and ``scan_en`` are 1. A multiplexer at the top's clock entry puts ``scan_clk`` on the clk_core and pclk trees. Inside each lane, the vclk root multiplexer selects the lane's ``clk_core`` pin, so scan_clk reaches both trees of a lane from one pin. ``test_mode`` and ``scan_en`` have no register, no reset and no chain position. Each lane has 8 chains and the top 4. Chains never mix clock domains and never end on the first stage of a synchronizer. The insertion targets apply to the functional clocks. Hold is checked in both modes at every corner, because scan_clk reaches the vault flops about 690 ps after it enters the top. A flow stage after the clock tree repairs hold with the shift constraints, since in shift the scan clock reaches a lane's vault registers through its vault multiplexer about 110 ps after its core registers at SS. The shift constraints leave the hold of the crossing endpoints unchecked, as in ``func``, because a scan flop loads its scan input in shift.
 
 Addresses
 ---------

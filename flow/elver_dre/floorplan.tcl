@@ -103,3 +103,24 @@ place_pin_row [concat {pclk prst_n} [ports_matching apb_*]] left 20.0 [expr {$mi
 place_pin_row [ports_matching lock_*] left [expr {$middle - 12.0}] [expr {$middle - 1.0}]
 place_pin_row {clk_core core_rst_n} left [expr {$middle - 1.0}] [expr {$middle + 1.0}]
 place_pin_row [ports_matching desc_*] left [expr {$middle + 1.0}] $top_of_pins
+
+# Keep the clock multiplexers beside their clock pins
+# Global placement pulled the core multiplexer toward the middle of its tree, and 300 um of
+# buffered wire then stood ahead of it, about 150 ps at SS. A small fence holds each one at the
+# west edge, level with its pin.
+foreach {net_name port_name} {clk_core_int clk_core pclk_int pclk} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    error "no driver of $net_name"
+  }
+  set multiplexer [[$net getFirstOutput] getInst]
+  set pin_box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  set fence_y0 [expr {floor(($pin_y - 1.5 - $core_y0) / 0.27) * 0.27 + $core_y0}]
+  set region [odb::dbRegion_create $block ${net_name}_fence]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($core_x0 * $dbu)}] [expr {round($fence_y0 * $dbu)}] \
+    [expr {round(($core_x0 + 4.32) * $dbu)}] [expr {round(($fence_y0 + 3.24) * $dbu)}]
+  [odb::dbGroup_create $region ${net_name}_fence] addInst $multiplexer
+  puts [format "Fenced %s beside %s at y %.2f um" [$multiplexer getName] $port_name $fence_y0]
+}

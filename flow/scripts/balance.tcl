@@ -30,7 +30,9 @@ if {$lane_edge eq ""} {
 }
 
 # Mean SS clock arrival of some register clock pins, in ps
+# The arrival paths exist only after a timing update, which the slack query forces.
 proc mean_arrival {pins} {
+  sta::worst_slack_cmd max
   set total 0.0
   foreach pin $pins {
     set total [expr {$total + 1e12 * [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core SS]}]

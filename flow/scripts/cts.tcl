@@ -17,14 +17,19 @@ set_dont_use $dont_use_cells
 # Take the macros' clock pins off their nets
 # The tree builder would give the macros a tree of their own, clocked well apart from the
 # registers that they exchange data with, so they join the register tree once it is built.
-# The lanes stay on the tree, which reads their own insertion from their views.
+# Left on the tree, the lanes made the builder delay every top register by a lane's own
+# insertion, for 520 ps at the lanes' pins and over 700 ps at the registers at SS. A lane's vclk
+# pin stays on its port, which clocks nothing else.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "vault_lane"} {
+  if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
     set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[[$inst getMaster] getName] eq "vault_lane" && [[$iterm getMTerm] getName] ne "clk_core"} {
+      continue
+    }
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && $pin ne "" && [sta::is_clock $pin]} {
       lappend macro_clock_pins $iterm [$iterm getNet]
     }
@@ -89,8 +94,6 @@ foreach clock [all_clocks] {
 # The builder's dummy loads stop it with CTS-0118 on this kit's views, so it adds none. Its
 # latency balancing follows clk_core into the vault multiplexer, where case analysis leaves no
 # path, and warns once for each vault register (CTS-0179).
-# At the top, the builder takes each lane's clock-tree path from its view, so that the top's
-# registers are clocked together with the lanes' registers, not with the lanes' clock pins.
 suppress_message CTS 179
 set tree_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer -sink_clustering_enable \
@@ -128,7 +131,13 @@ foreach {iterm port_net} $clock_legs {
 }
 
 # Hang each macro clock pin on the nearest leaf net of its register tree
+# The lanes come after, on nets of their own choice.
+set lane_clock_pins {}
 foreach {iterm root} $macro_clock_pins {
+  if {[[[$iterm getInst] getMaster] getName] eq "vault_lane"} {
+    lappend lane_clock_pins $iterm $root
+    continue
+  }
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -159,6 +168,87 @@ set ::clock_tree_built 1
 read_sdc_strict $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Nets of a clock tree below a root, through the tree buffers
+proc tree_nets {root buffer} {
+  set nets {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$inst getMaster] getName] eq $buffer} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# SS clock arrival at a pin in ps, after a timing update
+proc arrival_ps {pin} {
+  return [expr {1e12 * [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core SS]}]
+}
+
+# Hang each lane's clock pin on a tree net that reaches it early
+# A lane's core-edge registers sit a known time behind its pin (from its views), so the pin takes
+# a net that arrives before the top's registers less that time. The balance stage then delays
+# each pin until its core edge meets the top's boundary registers.
+if {[llength $lane_clock_pins] > 0} {
+  set arrival_file [open [file join [file dirname $build_dir] vault_lane vault_lane_SS.arrival]]
+  set lane_edge ""
+  foreach line [split [read $arrival_file] "\n"] {
+    regexp {^edge_mean ([-0-9.]+)$} $line -> lane_edge
+  }
+  close $arrival_file
+  if {$lane_edge eq ""} {
+    error "no edge_mean in the lane's SS arrival file"
+  }
+  sta::worst_slack_cmd max
+  set register_times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
+    lappend register_times [expr {1e12 * [dict get $corners SS]}]
+  }
+  set target [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times] - $lane_edge - 20.0}]
+  puts [format "Lane clock pins aim at %.1f ps at SS, %.1f ps ahead of the top registers' mean" $target [expr {$lane_edge + 20.0}]]
+  foreach {iterm root} $lane_clock_pins {
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set chosen ""
+    foreach net [tree_nets $root $tree_buffer] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set time [arrival_ps [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
+      if {$time > $target} {
+        continue
+      }
+      set driver_box [[$driver getInst] getBBox]
+      set distance [expr {abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - $pin_x) \
+        + abs(([$driver_box yMin] + [$driver_box yMax]) / 2 - $pin_y)}]
+      # Prefer the latest net within reach, then the nearest
+      set score [expr {($target - $time) + $distance / double([$block getDbUnitsPerMicron])}]
+      if {$chosen eq "" || $score < $best} {
+        set chosen $net
+        set best $score
+        set chosen_time $time
+      }
+    }
+    if {$chosen eq ""} {
+      error "no tree net arrives by $target ps for [[$iterm getInst] getName]"
+    }
+    $iterm connect $chosen
+    puts [format "Hung %s/clk_core on %s, %.1f ps at SS" [[$iterm getInst] getName] [$chosen getName] $chosen_time]
+  }
+}
+
 
 # Repair setup and then hold at the slow and fast corners
 # Hold keeps 10 ps in hand, because flat timing reads hold inside a block 4 to 6 ps worse than

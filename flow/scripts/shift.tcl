@@ -1,0 +1,38 @@
+# Hold repair in scan shift
+
+source [file join [file dirname [info script]] kit.tcl]
+
+read_db [file join $build_dir $::env(SHIFT_SOURCE).odb]
+read_kit_corners {SS FF}
+set ::clock_tree_built 1
+read_sdc_strict $::env(SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set report_dir [file join $build_dir reports]
+
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+
+# Repair hold with the scan clock on every tree
+# In shift the scan clock reaches the vault registers through the vault multiplexer about 110 ps
+# after the core registers, so the vault inputs' boundary registers miss hold against a budget
+# that counts from the mean arrival. The func constraints never see this.
+write_slack_summary [file join $report_dir 5_shift_hold_before_SS.txt] min SS
+flow_hold_exceptions
+repair_timing -hold -hold_margin 10 -verbose
+
+# Legalize and check
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+connect_supplies
+
+write_stage 5_shift
+
+estimate_parasitics -placement
+write_slack_summary [file join $report_dir 5_shift_setup_SS.txt] max SS
+write_slack_summary [file join $report_dir 5_shift_hold_SS.txt] min SS
+write_slack_summary [file join $report_dir 5_shift_hold_FF.txt] min FF
