@@ -169,86 +169,10 @@ read_sdc_strict $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Nets of a clock tree below a root, through the tree buffers
-proc tree_nets {root buffer} {
-  set nets {}
-  set pending [list $root]
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    lappend nets $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [[$inst getMaster] getName] eq $buffer} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend pending $output
-        }
-      }
-    }
-  }
-  return $nets
-}
-
-# SS clock arrival at a pin in ps, after a timing update
-proc arrival_ps {pin} {
-  return [expr {1e12 * [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core SS]}]
-}
-
-# Hang each lane's clock pin on a tree net that reaches it early
-# A lane's core-edge registers sit a known time behind its pin (from its views), so the pin takes
-# a net that arrives before the top's registers less that time. The balance stage then delays
-# each pin until its core edge meets the top's boundary registers.
+# Hang the lanes' clock pins at the top
 if {[llength $lane_clock_pins] > 0} {
-  set arrival_file [open [file join [file dirname $build_dir] vault_lane vault_lane_SS.arrival]]
-  set lane_edge ""
-  foreach line [split [read $arrival_file] "\n"] {
-    regexp {^edge_mean ([-0-9.]+)$} $line -> lane_edge
-  }
-  close $arrival_file
-  if {$lane_edge eq ""} {
-    error "no edge_mean in the lane's SS arrival file"
-  }
-  sta::worst_slack_cmd max
-  set register_times {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
-    lappend register_times [expr {1e12 * [dict get $corners SS]}]
-  }
-  set target [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times] - $lane_edge - 20.0}]
-  puts [format "Lane clock pins aim at %.1f ps at SS, %.1f ps ahead of the top registers' mean" $target [expr {$lane_edge + 20.0}]]
-  foreach {iterm root} $lane_clock_pins {
-    set box [$iterm getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set chosen ""
-    foreach net [tree_nets $root $tree_buffer] {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        continue
-      }
-      set time [arrival_ps [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
-      if {$time > $target} {
-        continue
-      }
-      set driver_box [[$driver getInst] getBBox]
-      set distance [expr {abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - $pin_x) \
-        + abs(([$driver_box yMin] + [$driver_box yMax]) / 2 - $pin_y)}]
-      # Prefer the latest net within reach, then the nearest
-      set score [expr {($target - $time) + $distance / double([$block getDbUnitsPerMicron])}]
-      if {$chosen eq "" || $score < $best} {
-        set chosen $net
-        set best $score
-        set chosen_time $time
-      }
-    }
-    if {$chosen eq ""} {
-      error "no tree net arrives by $target ps for [[$iterm getInst] getName]"
-    }
-    $iterm connect $chosen
-    puts [format "Hung %s/clk_core on %s, %.1f ps at SS" [[$iterm getInst] getName] [$chosen getName] $chosen_time]
-  }
+  source [file join [file dirname [info script]] lane_taps.tcl]
 }
-
 
 # Repair setup and then hold at the slow and fast corners
 # Hold keeps 10 ps in hand, because flat timing reads hold inside a block 4 to 6 ps worse than

@@ -7,7 +7,16 @@ set block [ord::get_db_block]
 set report_dir [file join $build_dir reports]
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
-# Fill the rows ahead of detailed routing, so that the router sees the final cells
+# Route in detail on four threads
+# With eight, the lane's first pass stalled at a tenth for over ten minutes while four threads passed
+# it in one, and the thread count is pinned so that the route repeats exactly.
+set_thread_count 4
+detailed_route -output_drc [file join $report_dir 6_route_drc.rpt] -droute_end_iter 64 -verbose 1
+check_antennas -report_file [file join $report_dir 6_route_antenna.rpt]
+
+# Fill the rows after routing
+# With the fillers and decaps placed first, the router finished a tenth of its first pass of the
+# lane in 15 minutes and 16 GB; without them, three tenths in 3 minutes.
 # Each row takes the fillers of its own threshold voltage, so every flavour is listed.
 set fillers {}
 foreach vt {L R SL} {
@@ -18,9 +27,5 @@ foreach vt {L R SL} {
 filler_placement $fillers
 connect_supplies
 check_placement -verbose
-
-# Route in detail
-detailed_route -output_drc [file join $report_dir 6_route_drc.rpt] -droute_end_iter 64 -verbose 1
-check_antennas -report_file [file join $report_dir 6_route_antenna.rpt]
 
 write_stage 6_route

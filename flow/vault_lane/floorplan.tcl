@@ -73,16 +73,20 @@ set vault_band [expr {$band_height - $core_band}]
 puts [format "Vault side %.0f%% of the registers: vault band %.2f um, macro row %.2f um, core band %.2f um" \
   [expr {100 * $vault_share}] $vault_band $macro_row $core_band]
 
-# Move a macro right by less than a track, so that its pins sit on M5 tracks
+# Move a macro right and up by less than a track, so that its pins sit on M5 and M4 tracks
+# The detailed router took over 20 minutes for the first tenth of its first pass with the pins
+# 2 to 4 nm off the M4 tracks.
 proc align_pins_to_tracks {inst} {
   global dbu
   set pin_box [[$inst findITerm rdata_out\[0\]] getBBox]
-  set center [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set center_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set center_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set pitch [expr {round(0.048 * $dbu)}]
   set offset [expr {round(0.012 * $dbu)}]
-  set shift [expr {($pitch - ($center - $offset) % $pitch) % $pitch}]
+  set shift_x [expr {($pitch - ($center_x - $offset) % $pitch) % $pitch}]
+  set shift_y [expr {($pitch - ($center_y - $offset) % $pitch) % $pitch}]
   set location [$inst getLocation]
-  $inst setLocation [expr {[lindex $location 0] + $shift}] [lindex $location 1]
+  $inst setLocation [expr {[lindex $location 0] + $shift_x}] [expr {[lindex $location 1] + $shift_y}]
 }
 
 # Place a pair of macros end to end from x, and return where the pair ends
