@@ -60,6 +60,8 @@ The external I/O budgets assumed by the block, against the clock at the port reg
      - 4 ns of the 10 ns cycle
      - 40 ps
 
+The vault ports reach the lanes through buffers only, and the registers behind them are the lanes' own, which the lanes clock some 300 ps after ``vclkN`` enters the block at the slow corner. The budgets above count from the clock at the block's pin, so a vault input launched 40 ps after the edge misses hold at its lane register by about that clock delay, and the sign-off report of the top shows it. Either your vault controller launches its data after the lanes' register clock, or the block's edge strip must delay each vault input. This is open; see the README.
+
 Resets
 ------
 
@@ -108,7 +110,7 @@ After power-up, ``lock_rsp_valid`` and ``lock_rsp_hold`` are unknown until two c
 Scan
 ----
 
-In shift mode drive ``test_mode`` and ``scan_en`` to 1 and run ``scan_clk``. The block then puts scan_clk on its core, APB and vault trees. Neither pin has a register, so they must be stable before the first shift edge. There are 68 chains, ``scan_in[8N+7:8N]`` and ``scan_out[8N+7:8N]`` for lane N and ``scan_in[67:64]`` and ``scan_out[67:64]`` for the top. The lane chains are on each lane's vault edge and the top's chains on the west edge. No chain mixes clock domains and none needs a lockup latch. Hold is closed in shift at every corner.
+In shift mode drive ``test_mode`` and ``scan_en`` to 1 and run ``scan_clk``. The block then puts scan_clk on its core, APB and vault trees. Neither pin has a register, so they must be stable before the first shift edge. There are 68 chains, ``scan_in[8N+7:8N]`` and ``scan_out[8N+7:8N]`` for lane N and ``scan_in[67:64]`` and ``scan_out[67:64]`` for the top. The lane chains are on each lane's vault edge and the top's chains on the west edge. No chain mixes clock domains and none needs a lockup latch. The chains of a lane are 1,237 or 1,238 flops on its vault tree and 969 or 970 on its core tree. The flow repairs hold in shift at the slow and fast corners; the README gives the state of the sign-off in that mode.
 
 Hand-off views
 --------------

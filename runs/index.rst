@@ -119,3 +119,43 @@ um2 of placed standard cells. A dash means the stage that gives the figure was n
      - ``-``
      - ``-``
      - 28 of 30 and 19 of 20 caught
+   * - r11
+     - 01c2f3b to 2112850
+     - vault_lane, ``make lane-place`` with scan stitching
+     - placement
+     - +189.2 (clk_core), +149.2 (vclk)
+     - 0
+     - ``-``
+     - ``-``
+     - ``-``
+     - 7,553 (53% of the core)
+   * - r12
+     - 01c2f3b to 71a4249
+     - vault_lane, ``make lane-route``
+     - global route; detailed route stopped (DRT-0073, then a stalled first pass)
+     - +128.7 (clk_core), +84.3 (vclk) at global route
+     - 0
+     - +2.4 FF before repair
+     - 0
+     - ``-``
+     - 6,830 (45,775 cells)
+   * - r13
+     - cf7af3a
+     - elver_dre, coverage and mutants
+     - bench
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 100% lines and branches, 30 of 30 and 19 of 20 mutants
+   * - r14
+     - 4fab41f to 7b1568d
+     - elver_dre, clock tree trials on the lane's clock-tree views
+     - clock tree
+     - -0.3 (clk_core)
+     - -0.3
+     - -196.7 SS after repair
+     - ``-``
+     - ``-``
+     - 13,549 (102,666 cells)

@@ -7,11 +7,12 @@ set block [ord::get_db_block]
 set report_dir [file join $build_dir reports]
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
-# Route in detail on four threads
-# With eight, the lane's first pass stalled at a tenth for over ten minutes while four threads passed
-# it in one, and the thread count is pinned so that the route repeats exactly.
-set_thread_count 4
-detailed_route -output_drc [file join $report_dir 6_route_drc.rpt] -droute_end_iter 64 -verbose 1
+# Route in detail on ten threads, for eight passes
+# With eight threads and the fillers placed first, the lane's first pass stalled at a tenth. Ten
+# threads passed it in five minutes; the count is pinned so that the route repeats exactly. Four
+# threads took 20 minutes a pass, so the router stops after eight and the markers left are listed.
+set_thread_count 10
+detailed_route -output_drc [file join $report_dir 6_route_drc.rpt] -droute_end_iter 8 -verbose 1
 check_antennas -report_file [file join $report_dir 6_route_antenna.rpt]
 
 # Fill the rows after routing
