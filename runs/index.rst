@@ -3,7 +3,8 @@ Elver-DRE runs
 
 Each row is a run that decided something. The commit is the one whose files the run read; a run on files
 between two commits names the nearer one and says so in its record. Each run has a record of the same
-number in this folder. Times are in ps, areas in
+number in this folder. ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
+each level and is written by ``signoff run signoff/NAME.toml --record``. Times are in ps, areas in
 um2 of placed standard cells. A dash means the stage that gives the figure was not reached.
 
 .. list-table::
@@ -159,3 +160,13 @@ um2 of placed standard cells. A dash means the stage that gives the figure was n
      - ``-``
      - ``-``
      - 13,549 (102,666 cells)
+   * - r15
+     - 71a4249 and bd07ab0
+     - vault_lane, route to GDS and views, ``signoff run`` whole
+     - sign-off
+     - +124.2 (clk_core), +144.2 (vclk), extracted
+     - 0
+     - +2.1 FF func, -67.2 SS shift (sign-off)
+     - 0
+     - 4,472 router markers, 18 DRC markers sampled
+     - 6,875 (45,524 cells, 58.3%)

@@ -90,6 +90,12 @@ scheme = "qualified"
 from = ["u_core_side*job_held", "u_core_side*job_held_lane"]
 reason = "job words held by the core side from before the request toggle until the acknowledge; the vault job store loads them on the synchronized toggle"
 
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["xb_dst_slot[7]"]
+reason = "the staging buffer has 128 slots and takes slot bits 6 to 0; bit 7 of the crossbar's 8-bit slot number is read only by the window assertion in simulation"
+
 # Scan flops and chain ends come from the flow
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -11,78 +11,98 @@ and eight copies of the hardened partition `vault_lane` (`u_lane0` to `u_lane7`)
 with its own 800 MHz clock. The specification is `doc/specification.rst`, the ports and registers are
 in `doc/interface.rst`, and integration notes are in `doc/integration.rst`.
 
-![Placed top level: head column at the west end, lanes 0 to 3 in the north row, lanes 4 to 7 mirrored in the south row, crossbar in the spine](doc/images/elver_dre_place.png)
+![Routed vault lane: vault band on top, FIFO register files in the middle row, staging register files in the core band at the lower right](doc/images/vault_lane_route.png)
 
-The picture is the placed top of run r09, drawn by `flow/scripts/image.tcl` and
-`flow/scripts/layout_image.py` (`make top-image`); `doc/images/vault_lane_place.png` is the placed lane.
-Both are generated files, copied from `build/<level>/reports/`.
+The picture is the routed lane of run r15, drawn by `flow/scripts/image.tcl` and
+`flow/scripts/layout_image.py` (`make lane-route-image`). `doc/images/elver_dre_place.png` is the
+placed top of run r09 and `doc/images/vault_lane_place.png` the placed lane. All are generated files,
+copied from `build/<level>/reports/`.
 
 ## Status
 
-The design is **not signed off**. The RTL and testbench of both levels are complete and pass in CI,
-both levels are placed, and the lane has its clock trees. Routing, GDS, the partition hand-off views
-from a routed lane, scan stitching and the whole `signoff run` have not been done yet. Figures below
-come from the runs in `runs/index.rst`, each at the commit named there. The table's figures come from
-run r09, a clean rebuild of commit 7932d7b, unless another run is named. All timing figures rest on
-placement parasitics and typical-only SRAM views, so they are estimates.
+The design is **not signed off**. The RTL is frozen (see below), and the testbench covers every line
+and branch of both levels. The lane goes through the whole flow to GDS and hand-off views; the top
+goes through placement on the routed lane's views. The top has no usable clock tree yet, so it has no
+routing, GDS or whole sign-off run. Figures come from the runs in `runs/index.rst`, each at the commit
+named there; the table's figures come from run r15 unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| 64 KB relayout, vclk0 cycles from first read return to last write | at most 600 | 537 (worst of gather, permute, 128 x 128 transpose) | r09, `+test=workload` |
-| read-port idle cycles between jobs | 0 | 0 | r09, `+test=backtoback` |
-| host-lock answer | third edge | every request answered on the third edge | r09, `+test=lock` |
-| lane cells | about 22,000 | 37,154 synthesized at `TRACKER_DEPTH` 32, 40,837 after the clock tree | r09 |
-| top cells | about 17,000 (ceiling 1.5 x 34,000) | 71,859 synthesized, over the ceiling | r09 |
-| SRAM macros | 49 | 49 (six per lane, one at the top) | r09 |
-| lane setup at SS, clk_core / vclk | 0 ps or better | +180 / +142 ps after the clock tree | r09 |
-| top setup at SS | 0 ps or better | +49 ps clk_core, +425 ps vclk, top clocks ideal | r09 |
-| lane insertion, clk_core / vclk | 350 ps | 255 / 292 ps at SS | r09 |
-| lane skew, clk_core / vclk | 80 ps | 40 / 40 ps at SS | r09 |
-| clk_core through the hierarchy | 595 ps insertion, 100 ps skew | not measured, the top has no clock tree yet | |
-| hold, SS, TT and FF, both modes, each level and flat | closed | lane func at FF +8.6 ps before routing; the rest not measured | r09 |
-| hold-fix buffers | under 8% (lane), 10% (top) | 2.30% in the lane; top not measured | r09 |
-| SLVT share | at most 28% | 23% lane, 19% top, at synthesis | r06, r07 |
-| static IR drop | 0.5% lane, 1.5% top | not measured | |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | r10 |
-| CI on a clean clone | about 20 min | 21 min | r09 |
+| 64 KB relayout, vclk0 cycles from first read return to last write | at most 600 | 537 (worst of gather, permute, 128 x 128 transpose) | r13, `+test=workload` |
+| read-port idle cycles between jobs | 0 | 0 | r13, `+test=backtoback` |
+| coverage from the bench, lines / branches | 90% | 100% / 100% at both levels | r13 |
+| mutants caught, all / control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (the 20th proved equivalent) | r13 |
+| lane cells | about 22,000 (ceiling 44,000) | 37,148 synthesized, 45,524 routed | r15 |
+| top cells | about 17,000 (ceiling 51,000) | 71,859 synthesized, over the ceiling | r09 |
+| SRAM macros | 49 | 49 (six per lane, one at the top) | r15 |
+| lane setup at SS, clk_core / vclk | 0 ps or better | +124.2 / +144.2 ps, extracted | r15 |
+| lane hold, func, SS / TT / FF | 0 ps or better | +21.2 / +8.6 / +2.1 ps | r15 |
+| lane hold, shift, SS | 0 ps or better | +23.5 ps by `make hold-summary`, -67.2 ps by the sign-off run (two scan inputs) | r15 |
+| lane insertion / skew, clk_core and vclk | 350 / 80 ps | 221 / 43 and 277 / 45 ps at SS | r15 |
+| clk_core through the hierarchy, boundary balance | 595 ps, 100 ps skew, 10 ps | not met: the top has no usable clock tree | r14 |
+| hold-fix buffers | under 8% (lane), 10% (top) | 8.71% lane; top 8.2 to 9.1% in the trials | r15, r14 |
+| SLVT share | at most 28% | 14.2% of the lane's cells | r15 |
+| static IR drop, lane | 0.5% | 0.54% VDD, 11.1% VSS | r15 |
+| lane router and DRC markers | 0 | 4,472 router markers, 18 DRC markers in the sampled windows, 48 shorts | r15 |
+| scan shift | every chain | the lane's 8 chains on its final netlist; the top not run | r15 |
+| four-state control outputs after reset | none unknown | 30 of 30 (top) and 14 of 14 (lane), RTL and synthesized | CI of r15, `make four-state` |
+| CI on a clean clone | about 20 min | 28 min on four cores beside a routing run | r15 |
 
-Closed: the specification and review table, the region-lock models (`make model`), the full RTL of
-both levels, the testbench with its reference model (12 runs, all passing), mutants, the func and
-shift constraints of both levels, the flow through placement of both levels, the lane clock trees, and
-the scripts that check the floorplan and the clocks.
+### RTL freeze
 
-Open, each listed in `signoff/pending` where the sign-off command judges it:
+The RTL is frozen at commit 2112850. Its last change rewrote one index into a packed array argument
+in `rtl/top/xb_ingress_fifo.sv` through a local, because Icarus could not compile it (the four-state
+check); the logic is the same and the bench passes. A later RTL change needs a reason from a report,
+a review or a failing test, and is recorded in `runs/`.
 
-* the top's synthesized size is over the specification's ceiling (the crossbar's eight ingress FIFOs,
-  launch registers and 8:1 multiplexers of a beat and its tag are most of it);
-* routing, GDS, LVS, DRC, antennas, IR drop and extracted timing at both levels, the partition views
-  from a routed lane, the top's clock tree and its boundary registers balanced to the lanes;
-* scan chain stitching and the scan shift simulation, the four-state simulation of control outputs,
-  flat timing across the hierarchy and the per-corner hold summary;
-* three mutants survive run r10 (commit 70cc2a0) (the flight order's second-flight rule for one
-  destination and flight, completion of a flight aborted with one lane left, a premature start of the
-  writer's job preparation) and still need sharper tests; the outstanding-read survivor of run r05 is
-  now caught;
-* coverage has not been measured; it joins CI at RTL freeze.
+### Closed
+
+The specification and review table, the region-lock models (`make model`), the full RTL of both
+levels, the testbench with its reference model (12 runs, all passing, 100% of lines and branches at
+both levels), the mutants (30 of 30 and 19 of 20 caught, the 20th proved equivalent in `formal/`),
+the func and shift constraints, scan chains stitched by placement with their shift simulation, the
+four-state simulation of the control outputs, and the lane flow through routing, GDS and views.
+
+### Open
+
+Each item that the sign-off command judges stands in `signoff/pending` with its figure.
+
+* The top's clock tree (run r14). Neither tree tried is usable: the top's registers are clocked at
+  618 to 750 ps at SS and hold repair does not converge. The spine trunk of the plan has to be built
+  by the flow itself. Until then the top has no routing, GDS, final netlist or whole sign-off run,
+  and flat timing, the top's hold rows and its scan shift simulation are not run.
+* The top's size: 71,859 synthesized cells against the ceiling of 51,000; the crossbar's ingress
+  FIFOs, launch registers and 8:1 multiplexers are most of it.
+* The lane's routing: 4,472 router markers, 48 shorts and 18 DRC markers, mostly at the register
+  files' M4 pin rows (run r15). The staging register files are routed on a run-time abstract with
+  their supply bars trimmed (run r12, and the specification's floorplan notes).
+* The lane's static IR drop on VSS (11.1%), its hold-buffer share (8.71%), shift hold at two scan
+  inputs and 153 core-edge outputs in the sign-off run, and 9 scan inputs without a buffer.
+* The vault inputs' hold at the top: their budget counts from the vault clock at the die edge, and
+  the lanes clock their vault registers about 300 ps later (see the integration notes).
+* Mutant 101 is proved equivalent in `formal/`, but the sign-off command still counts it.
+* `tb/four_state_tb.sv` repeats its sampling code for the top and the lane, and `flat_timing.tcl`
+  restates the lane's crossing exceptions; both want factoring.
 
 ## Tools
 
 The project needs these installed tools: the `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (`read_slang` built in),
-Verilator, KLayout for the pictures, and rumur (Debian package) for `make model`. Nothing else is
-downloaded.
+KLayout, Verilator, Icarus Verilog, OpenSTA (`sta`), SymbiYosys with Yices, and rumur (Debian package)
+for `make model`. Nothing else is downloaded.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: lock, design, bench and mutants of the top, the lane's bench where it stands, the lane flow through global and detailed placement with its floorplan check, and `signoff run --early` on both levels |
-| `make lint` | Verilator lint of the whole top |
-| `make bench` | lock, design and bench checks of both levels |
-| `make model` | the two Murphi models of the region lock (outside CI) |
-| `make lane-place`, `make lane-cts`, `make lane-views` | lane synthesis, floorplan, power grid, placement, clock tree and hand-off views |
-| `make top-place` | the top through placement on the lane views |
-| `make lane-check`, `make lane-clocks` | the floorplan and scan check, the insertion and skew report |
+| `make ci` | the test command, run by `.ci/run`: lock, design, bench and mutants of the top, the lane's bench where it stands, the lane flow through placement with its floorplan and scan check, `signoff run --early` on both levels, the four-state simulation and the writer proof |
+| `make signoff` | both levels to GDS, `signoff run` whole on each, then `make checks` |
+| `make checks` | the project's own checks on the routed levels: floorplan and scan, clocks, scan shift, four-state, flat timing, hold summary, hold-buffer and SLVT shares and utilization, the writer proof |
+| `make lint`, `make bench`, `make model`, `make formal` | Verilator lint, lock, design and bench checks of both levels, the Murphi models, the writer proof |
+| `make lane-gds`, `make lane-views` | the lane through synthesis, floorplan, power grid, placement and scan, clock tree, shift hold repair, global and detailed routing, the final database and its GDS; then its LEF and one Liberty view per corner |
+| `make top-place`, `make top-cts` | the top through placement, and through the clock tree (not usable yet, see run r14) |
+| `make lane-check`, `make top-check`, `make lane-clocks` | the floorplan and scan check, the insertion and skew report |
+| `make scan-shift`, `make four-state`, `make flat-timing`, `make hold-summary`, `make area-report` | the own checks one by one |
 
 Every stage saves its database under `build/<level>/` and runs again only when the content of its
 inputs changes. `build` may be a link to a larger disk.
@@ -93,11 +113,11 @@ inputs changes. `build` may be a link to a larger disk.
 |---|---|
 | `rtl/common`, `rtl/lane`, `rtl/top` | SystemVerilog, one module per file; wrappers for SRAMs, clock gates, clock multiplexers and synchronizers in `rtl/common` |
 | `macros` | behavioural models of the three SRAM macros |
-| `tb`, `model` | the top-level testbench and its reference model |
+| `tb`, `model`, `formal` | the top-level testbench, its reference model, the four-state testbench and the writer proof |
 | `murphi` | region-lock models |
 | `constraints` | SDC by level and mode (`func`, `shift`) |
-| `flow`, `flow.mk` | ORFS synthesis settings and the project's own floorplan, power-grid, placement, clock-tree and view stages |
-| `scripts` | floorplan and clock checks |
+| `flow`, `flow.mk` | ORFS synthesis settings and the project's own floorplan, power-grid, placement and scan, clock-tree, routing, GDS and view stages |
+| `scripts` | the project's own checks |
 | `signoff`, `designs` | sign-off configurations, the specification's locked limits and the design descriptions |
 | `doc` | specification, interface, review table, integration notes |
 | `runs` | run table and records |
