@@ -21,9 +21,11 @@ copied from `build/<level>/reports/`.
 ## Status
 
 The design is **not signed off**. The RTL is frozen (see below), and the testbench covers every line
-and branch of both levels. The lane goes through the whole flow to GDS and hand-off views; the top
-goes through placement on the routed lane's views. The top has no usable clock tree yet, so it has no
-routing, GDS or whole sign-off run. Figures come from the runs in `runs/index.rst`, each at the commit
+and branch of both levels. The lane goes through the whole flow to GDS and hand-off views, and
+`signoff run` ran whole on its routed GDS (run r15): 21 checks pass, and routing, LVS, DRC, IR drop,
+slack and electrical stay open with their figures in `signoff/pending`. The top goes through
+placement. It has no usable clock tree yet (run r14), so it has no routing, GDS or whole sign-off run.
+Figures come from the runs in `runs/index.rst`, each at the commit
 named there; the table's figures come from run r15 unless another run is named.
 
 | target | specification | measured | run |
