@@ -98,7 +98,7 @@ for `make model`. Nothing else is downloaded.
 | command | what it does |
 |---|---|
 | `make ci` | the test command, run by `.ci/run`: lock, design, bench and mutants of the top, the lane's bench where it stands, the lane flow through placement with its floorplan and scan check, `signoff run --early` on both levels, the four-state simulation and the writer proof |
-| `make signoff` | both levels to GDS, `signoff run` whole on each, then `make checks` |
+| `make signoff` | both levels to GDS, `signoff run` whole on each, then `make checks`; it stops at the top's clock tree for now and has not run end to end |
 | `make checks` | the project's own checks on the routed levels: floorplan and scan, clocks, scan shift, four-state, flat timing, hold summary, hold-buffer and SLVT shares and utilization, the writer proof |
 | `make lint`, `make bench`, `make model`, `make formal` | Verilator lint, lock, design and bench checks of both levels, the Murphi models, the writer proof |
 | `make lane-gds`, `make lane-views` | the lane through synthesis, floorplan, power grid, placement and scan, clock tree, shift hold repair, global and detailed routing, the final database and its GDS; then its LEF and one Liberty view per corner |
