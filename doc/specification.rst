@@ -277,7 +277,7 @@ APB reset alone
      - 8 pclk
      - 8 pclk cycles (80 ns)
 
-A synchronizer counts three cycles for a raw pin (one to sample, two flops) and two for a coupling level. The post-reset hold bits must not clear before every lane's ``job_lane_ready`` has fallen, which takes about 8 clk_core cycles from the assertion of ``core_rst_n`` (4 to the lane's pin, the lane's input register, its ready register and the top's copy). The hold bits are forced and the top's copy of the ready bits is cleared for the whole reset, so the 50 ns minimum covers this. Every clock of the domains involved must run during the reset. The couplings keep their request until it is acknowledged, so a shorter pulse that the synchronizer sees on two edges is still handled correctly, but only the lengths above are verified. The host-lock pipeline needs the synchronized core reset on at least two consecutive edges (see Lock models).
+A synchronizer counts three cycles for a raw pin (one to sample, two flops) and two for a coupling level. The post-reset hold bits must not clear before every lane's ``job_lane_ready`` has fallen, which takes about 8 clk_core cycles from the assertion of ``core_rst_n`` (4 to the lane's pin, the lane's input register, its ready register and the top's copy). The hold bits are forced and the top's copy of the ready bits is cleared for the whole reset, so the 50 ns minimum covers this. Every clock of the domains involved must run during the reset. The couplings keep their request until it is acknowledged, so a shorter pulse that the synchronizer sees on two edges is still handled correctly, but only the lengths above and an APB reset of two pclk cycles are tested. The host-lock pipeline needs the synchronized core reset on at least two consecutive edges (see Lock models).
 
 Second review
 -------------
