@@ -48,7 +48,7 @@ named there; the table's figures come from run r15 unless another run is named.
 | lane router and DRC markers | 0 | 4,472 router markers, 18 DRC markers in the sampled windows, 48 shorts | r15 |
 | scan shift | every chain | the lane's 8 chains on its final netlist; the top not run | r15 |
 | four-state control outputs after reset | none unknown | 30 of 30 (top) and 14 of 14 (lane), RTL and synthesized | CI of r15, `make four-state` |
-| CI on a clean clone | about 20 min | 28 min on four cores beside a routing run | r15 |
+| CI on a clean clone | about 20 min | 26 min on a fresh clone of 01f6b08 (`.ci/run`, empty home) | r15 |
 
 ### RTL freeze
 
