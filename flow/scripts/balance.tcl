@@ -58,27 +58,37 @@ foreach inst [$block getInsts] {
 }
 
 # Delay each lane's clock pin until its core-edge registers meet the top's
-# The tree builder balances the lanes by their views' clock-tree paths, which span every lane
-# register, so a lane whose core edge still runs early gets buffers in front of its pin. A lane
-# that runs late is left as it is and shows in the clock report.
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# A lane whose core edge runs early gets buffers in front of its pin, each of the size that
+# brings the edge nearest the top's without passing it by more than the tolerance. A lane that
+# runs late is left as it is and shows in the clock report.
+set delay_masters {}
+foreach name {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} {
+  lappend delay_masters [[ord::get_db] findMaster $name]
+}
 set tolerance 4.0
+
+# Core edge of a lane less the top's boundary registers, in ps at SS
+proc edge_offset {registers clock_pin} {
+  global lane_edge
+  set top_edge [mean_arrival $registers]
+  set pin_time [expr {1e12 * [dict get [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise] clk_core SS]}]
+  return [list [expr {$pin_time + $lane_edge - $top_edge}] $top_edge $pin_time]
+}
+
 dict for {lane registers} $lanes {
   set iterm [[$block findInst $lane] findITerm clk_core]
   set clock_pin [get_pins $lane/clk_core]
   for {set added 0} {$added < 16} {incr added} {
-    set top_edge [mean_arrival $registers]
-    set pin_time [expr {1e12 * [dict get [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise] clk_core SS]}]
-    set offset [expr {$top_edge - $pin_time - $lane_edge}]
+    lassign [edge_offset $registers $clock_pin] offset top_edge pin_time
     puts [format "%s: %d top registers at %.1f ps, lane pin %.1f ps, core edge %+.1f ps from the top's" \
-      $lane [llength $registers] $top_edge $pin_time [expr {-$offset}]]
-    if {$offset <= $tolerance} {
+      $lane [llength $registers] $top_edge $pin_time $offset]
+    if {$offset >= -$tolerance} {
       break
     }
 
-    # Put one buffer beside the pin, between the tree and the lane
+    # Put one buffer beside the pin, between the tree and the lane, and size it
     set box [$iterm getBBox]
-    set buffer [odb::dbInst_create $block $delay_master "${lane}_clock_delay_$added"]
+    set buffer [odb::dbInst_create $block [lindex $delay_masters 0] "${lane}_clock_delay_$added"]
     set net [odb::dbNet_create $block "${lane}_clock_$added"]
     $net setSigType CLOCK
     set tree_net [$iterm getNet]
@@ -88,6 +98,20 @@ dict for {lane registers} $lanes {
     $iterm connect $net
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
+    set best_master ""
+    foreach master $delay_masters {
+      $buffer swapMaster $master
+      estimate_parasitics -placement
+      set trial [lindex [edge_offset $registers $clock_pin] 0]
+      if {$trial <= $tolerance && ($best_master eq "" || $trial > $best_offset)} {
+        set best_master $master
+        set best_offset $trial
+      }
+    }
+    if {$best_master eq ""} {
+      set best_master [lindex $delay_masters 0]
+    }
+    $buffer swapMaster $best_master
     estimate_parasitics -placement
   }
 }

@@ -1,7 +1,7 @@
 # Lane clock pins on the top's tree
 
-# Nets of a clock tree below a root, through the tree buffers
-proc tree_nets {root buffer} {
+# Nets of a clock tree below a root, through its buffers
+proc tree_nets {root} {
   set nets {}
   set pending [list $root]
   while {[llength $pending] > 0} {
@@ -10,7 +10,7 @@ proc tree_nets {root buffer} {
     lappend nets $net
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [[$inst getMaster] getName] eq $buffer} {
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend pending $output
@@ -26,7 +26,7 @@ proc arrival_ps {pin} {
   return [expr {1e12 * [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core SS]}]
 }
 
-# Hang each lane's clock pin on a tree net that reaches it early
+# Hang each lane's clock pin on a trunk net that reaches it early
 # A lane's core-edge registers sit a known time behind its pin (from its views), so the pin takes
 # a net that arrives before the top's registers less that time. The balance stage then delays
 # each pin until its core edge meets the top's boundary registers.
@@ -51,9 +51,9 @@ foreach {iterm root} $lane_clock_pins {
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set chosen ""
-  foreach net [tree_nets $root $tree_buffer] {
+  foreach net [tree_nets $root] {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+    if {$driver eq "NULL" || ![string match clk_trunk_* [[$driver getInst] getName]]} {
       continue
     }
     set time [arrival_ps [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]

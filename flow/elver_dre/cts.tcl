@@ -1,0 +1,249 @@
+# Top clock trees: a placed clk_core trunk, leaf trees below its taps, and balanced groups
+#
+# The stock tree builder failed the top in two ways (run r14). It left the clock multiplexer and
+# its own root buffer each driving some 300 um of bare wire (about 270 ps apiece at SS), and it
+# put the 64 ingress clock gates on a tree of their own, which clocked the gated FIFO registers
+# 217 ps at FF ahead of the ungated registers that read them. So this stage builds the plan's
+# trunk itself: an H-tree of placed buffers from the multiplexer at the west edge to the spine's
+# middle and out to eight taps along the spine. The tree builder then makes only the leaf trees,
+# one for the ungated registers of each tap and one behind each clock gate. Last, each group's
+# mean arrival is brought to the latest group's by delay buffers at the group's root, and the
+# lanes hang on the trunk for the balance stage to trim.
+
+source [file join [file dirname [info script]] .. scripts kit.tcl]
+
+read_db [file join $build_dir 4_place.odb]
+read_kit_corners {SS FF}
+read_sdc_strict $sdc_file
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_dont_use $dont_use_cells
+
+# Clock buffers in SLVT
+# On the trunk's 70 um steps, BUFx12f in SLVT reached the taps 86 ps sooner at SS than BUFx16f in
+# LVT, 426 ps against 512 (run r16). The few hundred clock buffers add little to the SLVT share.
+set trunk_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set tap_master $trunk_master
+set tree_buffer BUFx12f_ASAP7_75t_SL
+
+# Instance centre in um
+proc centre {inst} {
+  global dbu
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# A buffer at a point, between a driving net and a new net
+proc place_buffer {master name x y input_net} {
+  global block dbu
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  set width [$master getWidth]
+  set height [$master getHeight]
+  $inst setLocation [expr {round($x * $dbu - $width / 2)}] [expr {round($y * $dbu - $height / 2)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# Buffers every max_step um along a straight run, the last one at the end point
+proc buffer_run {prefix x0 y0 x1 y1 input_net max_step} {
+  global trunk_master
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set steps [expr {max(1, int(ceil($length / $max_step)))}]
+  set net $input_net
+  for {set step 1} {$step <= $steps} {incr step} {
+    set x [expr {$x0 + ($x1 - $x0) * $step / double($steps)}]
+    set y [expr {$y0 + ($y1 - $y0) * $step / double($steps)}]
+    set net [place_buffer $trunk_master ${prefix}_$step $x $y $net]
+  }
+  return $net
+}
+
+# The core multiplexer and the nets that it clocks
+set core_net [$block findNet clk_core_int]
+set pclk_net [$block findNet pclk_int]
+if {$core_net eq "NULL" || $pclk_net eq "NULL"} {
+  error "no clk_core_int or pclk_int net"
+}
+set core_mux [[$core_net getFirstOutput] getInst]
+
+# Size the multiplexers up
+# Synthesis maps each to an AO21x1, which takes 80 ps at SS to drive a tree's first buffer.
+foreach mux [list $core_mux [[$pclk_net getFirstOutput] getInst]] {
+  set master_name [[$mux getMaster] getName]
+  if {[regexp {^(AO21)x1_ASAP7_75t_[RLS]+$} $master_name -> function]} {
+    $mux swapMaster [$db findMaster ${function}x2_ASAP7_75t_L]
+    puts "Sized [$mux getName] from $master_name to ${function}x2_ASAP7_75t_L"
+  }
+}
+
+# Take the lanes' and the descriptor macro's clock pins off clk_core_int
+# The lanes hang on the trunk below, at a tap that reaches them early enough, and the macro on
+# the nearest leaf of its tap's tree.
+set lane_pins {}
+set macro_pins {}
+set registers {}
+set gates {}
+foreach iterm [$core_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set master_name [[$inst getMaster] getName]
+  if {$master_name eq "vault_lane"} {
+    lappend lane_pins $iterm
+  } elseif {[[$inst getMaster] isBlock]} {
+    lappend macro_pins $iterm
+  } elseif {[string match ICG* $master_name]} {
+    lappend gates $iterm
+  } elseif {[regexp {^(SDF|DFF)} $master_name]} {
+    lappend registers $iterm
+  } else {
+    error "unexpected sink [$inst getName] ($master_name) on clk_core_int"
+  }
+}
+foreach iterm [concat $lane_pins $macro_pins $registers $gates] {
+  $iterm disconnect
+}
+puts "clk_core_int: [llength $registers] registers, [llength $gates] clock gates, [llength $lane_pins] lanes, [llength $macro_pins] macros"
+
+# Trunk geometry
+# The H-tree's root stands in the middle of the spine, level with the lanes' inner edges. The
+# trunk runs to it from the multiplexer along the spine, and then halves three times to eight
+# taps, one over each eighth of the core's width.
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set spine_y0 ""
+set spine_y1 ""
+foreach iterm $lane_pins {
+  lassign [centre [$iterm getInst]] x y
+  set box [[$iterm getInst] getBBox]
+  if {[[$iterm getInst] getOrient] eq "MX"} {
+    set edge [expr {[$box yMax] / double($dbu)}]
+    if {$spine_y0 eq "" || $edge > $spine_y0} {
+      set spine_y0 $edge
+    }
+  } else {
+    set edge [expr {[$box yMin] / double($dbu)}]
+    if {$spine_y1 eq "" || $edge < $spine_y1} {
+      set spine_y1 $edge
+    }
+  }
+}
+if {$spine_y0 eq "" || $spine_y1 eq ""} {
+  error "no lanes in both rows to find the spine"
+}
+set spine_y [expr {($spine_y0 + $spine_y1) / 2.0}]
+set core_width [expr {$core_x1 - $core_x0}]
+set max_step 80.0
+lassign [centre $core_mux] mux_x mux_y
+set root_x [expr {$core_x0 + $core_width / 2.0}]
+puts [format "Trunk from (%.1f, %.1f) to the spine's middle (%.1f, %.1f), spine %.1f to %.1f um" \
+  $mux_x $mux_y $root_x $spine_y $spine_y0 $spine_y1]
+
+# Run from the multiplexer to the root, first across to the spine's middle line
+set net [place_buffer $trunk_master clk_trunk_0 [expr {$mux_x + 3.0}] $mux_y $core_net]
+set net [buffer_run clk_trunk_0 [expr {$mux_x + 3.0}] $spine_y $root_x $spine_y $net $max_step]
+set trunk_nets [list $net]
+set level_nets [list [list $root_x $net]]
+set half [expr {$core_width / 4.0}]
+foreach level {1 2 3} {
+  set next {}
+  foreach node $level_nets {
+    lassign $node x parent
+    foreach side {0 1} {
+      set child_x [expr {$side == 0 ? $x - $half : $x + $half}]
+      set index [llength $next]
+      set child [buffer_run clk_trunk_${level}_$index $x $spine_y $child_x $spine_y $parent $max_step]
+      lappend next [list $child_x $child]
+      lappend trunk_nets $child
+    }
+  }
+  set level_nets $next
+  set half [expr {$half / 2.0}]
+}
+
+# Sinks to taps by their x
+# Each tap drives its ungated registers through one buffer that roots their leaf tree.
+set tap_nets {}
+set tap_x {}
+foreach node $level_nets {
+  lassign $node x net
+  lappend tap_x $x
+  lappend tap_nets $net
+}
+proc tap_of {inst} {
+  global tap_x core_x0 core_width
+  lassign [centre $inst] x y
+  set index [expr {int(($x - $core_x0) / ($core_width / 8.0))}]
+  return [expr {min(7, max(0, $index))}]
+}
+set leaf_roots {}
+set leaf_nets {}
+foreach index {0 1 2 3 4 5 6 7} {
+  set root [place_buffer $tap_master clk_leaf_root_$index [lindex $tap_x $index] $spine_y [lindex $tap_nets $index]]
+  lappend leaf_nets $root
+  lappend leaf_roots [$block findInst clk_leaf_root_$index]
+}
+foreach iterm $registers {
+  $iterm connect [lindex $leaf_nets [tap_of [$iterm getInst]]]
+}
+
+# Clock gates from the trunk's root, one buffer for each ingress FIFO's gates
+# A gate and the leaf tree behind it take about 310 ps at SS, against some 150 ps for an ungated
+# leaf tree, so the gates take the clock from the root in the spine's middle, where it arrives
+# some 200 ps before the taps, and their FIFOs stand within 130 um of it.
+set root_net [lindex $trunk_nets 0]
+set clusters {}
+foreach iterm $gates {
+  set gate [$iterm getInst]
+  dict lappend clusters [file dirname [$gate getName]] $iterm
+}
+set gated_nets {}
+set cluster_index 0
+dict for {module members} $clusters {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $members {
+    lassign [centre [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $members]
+  set net [place_buffer $tap_master clk_gate_root_$cluster_index [expr {$sum_x / $count}] [expr {$sum_y / $count}] $root_net]
+  foreach iterm $members {
+    $iterm connect $net
+    set gated [[[$iterm getInst] findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend gated_nets $gated
+    }
+  }
+  puts [format "Gate root %d for %d gates of %s" $cluster_index $count $module]
+  incr cluster_index
+}
+foreach index {0 1 2 3 4 5 6 7} {
+  set net [lindex $leaf_nets $index]
+  puts [format "Tap %d at x %.1f: %d registers" $index [lindex $tap_x $index] [expr {[llength [$net getITerms]] - 1}]]
+}
+
+# Leaf trees
+# The builder's dummy loads stop it with CTS-0118 on this kit's views, so it adds none.
+suppress_message CTS 179
+set clock_nets {}
+foreach net [concat $leaf_nets $gated_nets [list $pclk_net]] {
+  lappend clock_nets [$net getName]
+}
+clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer -sink_clustering_enable \
+  -dont_use_dummy_load -clk_nets [join $clock_nets " "]
+
+# Balance the groups, hang the macros and lanes, and repair
+source [file join [file dirname [info script]] cts_groups.tcl]

@@ -1,0 +1,291 @@
+# Top clock trees, second half: balance the trunk's groups, hang the macros and lanes, repair
+#
+# Sourced by cts.tcl once the leaf trees stand. Everything is found again in the database by
+# name, so that this half can also run on a database saved after the tree builder.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core_net [$block findNet clk_core_int]
+
+# Instance centre in um
+proc centre {inst} {
+  global dbu
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Registers' clock pins below a net, through buffers
+proc registers_below {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match BUF* $master_name]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[regexp {^(SDF|DFF)} $master_name]} {
+        lappend found [get_pins "[$inst getName]/CLK"]
+      }
+    }
+  }
+  return $found
+}
+
+# Nets below a net, through buffers, that clock at least one register
+proc leaf_nets_below {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set clocks_register 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match BUF* $master_name]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[regexp {^(SDF|DFF)} $master_name]} {
+        set clocks_register 1
+      }
+    }
+    if {$clocks_register} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# The leaf roots, the clock gates on the trunk, the lanes and the macros still to hang
+set leaf_roots {}
+set gate_roots {}
+set lane_pins {}
+set macro_pins {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match clk_leaf_root_* [$inst getName]]} {
+    lappend leaf_roots $inst
+  } elseif {[string match clk_gate_root_* [$inst getName]]} {
+    lappend gate_roots $inst
+  } elseif {$master_name eq "vault_lane"} {
+    set iterm [$inst findITerm clk_core]
+    if {[$iterm getNet] eq "NULL"} {
+      lappend lane_pins $iterm
+    }
+  } elseif {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL" && [[$iterm getMTerm] getName] eq "clk"} {
+        lappend macro_pins $iterm
+      }
+    }
+  }
+}
+if {[llength $leaf_roots] != 8 || [llength $lane_pins] != 8} {
+  error "expected 8 leaf roots and 8 lanes off the tree, found [llength $leaf_roots] and [llength $lane_pins]"
+}
+puts "Groups: [llength $leaf_roots] ungated leaf trees, [llength $gate_roots] clock gate clusters; [llength $macro_pins] macros to hang"
+
+# Hang each macro on the nearest leaf net
+foreach iterm $macro_pins {
+  lassign [centre [$iterm getInst]] pin_x pin_y
+  set nearest ""
+  foreach root $leaf_roots {
+    foreach leaf [leaf_nets_below [[$root findITerm Y] getNet]] {
+      lassign [centre [[$leaf getFirstOutput] getInst]] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $leaf
+        set best $distance
+      }
+    }
+  }
+  $iterm connect $nearest
+  puts [format "Hung %s on %s, %.1f um from its driver" [[$iterm getInst] getName] [$nearest getName] $best]
+}
+
+# Read the constraints again against the built tree
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc_strict $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Mean SS clock arrival of some clock pins, in ps
+# The arrival paths exist only after a timing update, which the slack query forces.
+proc mean_arrival {pins} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + 1e12 * [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core SS]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Put a buffer ahead of one input pin, beside it
+set delay_count 0
+proc delay_ahead {iterm master} {
+  global block delay_count
+  set name clk_balance_$delay_count
+  incr delay_count
+  set net [$iterm getNet]
+  set box [[$iterm getInst] getBBox]
+  set buffer [odb::dbInst_create $block $master $name]
+  set new_net [odb::dbNet_create $block ${name}_net]
+  $new_net setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  $iterm connect $new_net
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Registers' clock pins behind the clock gates that a net drives
+proc gated_registers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+      set found [concat $found [registers_below [[$inst findITerm GCLK] getNet]]]
+    }
+  }
+  return $found
+}
+
+# Groups: each tap's ungated registers, behind its leaf root, and each FIFO's gated registers,
+# behind its gate root. A group's root pin, the buffer's input, is where delay goes.
+set groups {}
+foreach root $leaf_roots {
+  dict set groups [$root getName] [list [$root findITerm A] [registers_below [[$root findITerm Y] getNet]]]
+}
+foreach root $gate_roots {
+  dict set groups [$root getName] [list [$root findITerm A] [gated_registers_below [[$root findITerm Y] getNet]]]
+}
+proc group_means {} {
+  global groups
+  set means {}
+  dict for {name group} $groups {
+    dict set means $name [mean_arrival [lindex $group 1]]
+  }
+  return $means
+}
+set means [group_means]
+set target [tcl::mathfunc::max {*}[dict values $means]]
+puts [format "Groups before balance: %.1f to %.1f ps at SS" [tcl::mathfunc::min {*}[dict values $means]] $target]
+dict for {name mean} $means {
+  puts [format "  %-24s %7.1f ps, %d registers" $name $mean [llength [lindex [dict get $groups $name] 1]]]
+}
+
+# Delay of each buffer size ahead of a group root, measured on the earliest group
+set delay_masters {}
+foreach name {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
+  lappend delay_masters [$db findMaster $name]
+}
+set earliest ""
+dict for {name mean} $means {
+  if {$earliest eq "" || $mean < [dict get $means $earliest]} {
+    set earliest $name
+  }
+}
+lassign [dict get $groups $earliest] root_pin pins
+set buffer [delay_ahead $root_pin [lindex $delay_masters 0]]
+set delays {}
+foreach master $delay_masters {
+  $buffer swapMaster $master
+  estimate_parasitics -placement
+  dict set delays $master [expr {[mean_arrival $pins] - [dict get $means $earliest]}]
+  puts [format "  %s ahead of %s: %.1f ps" [$master getName] $earliest [dict get $delays $master]]
+}
+set smallest [tcl::mathfunc::min {*}[dict values $delays]]
+set trial_master ""
+dict for {master delay} $delays {
+  if {$delay == $smallest} {
+    set trial_master $master
+  }
+}
+$buffer swapMaster $trial_master
+estimate_parasitics -placement
+set means [group_means]
+
+# Fill each group's shortfall with buffers, largest first, in two rounds
+set tolerance 6.0
+foreach round {1 2} {
+  set added 0
+  dict for {name group} $groups {
+    set shortfall [expr {$target - [dict get $means $name]}]
+    while {$shortfall > $tolerance} {
+      set chosen ""
+      dict for {master delay} $delays {
+        if {$delay <= $shortfall + $tolerance && ($chosen eq "" || $delay > [dict get $delays $chosen])} {
+          set chosen $master
+        }
+      }
+      if {$chosen eq ""} {
+        break
+      }
+      delay_ahead [lindex $group 0] $chosen
+      incr added
+      set shortfall [expr {$shortfall - [dict get $delays $chosen]}]
+    }
+  }
+  estimate_parasitics -placement
+  set means [group_means]
+  puts [format "Groups after round %d: %.1f to %.1f ps at SS, %d buffers added" $round \
+    [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $added]
+}
+dict for {name mean} $means {
+  puts [format "  %-24s %7.1f ps, %d registers" $name $mean [llength [lindex [dict get $groups $name] 1]]]
+}
+
+# Hang the lanes on the trunk, at a net that reaches them early enough
+set lane_clock_pins {}
+foreach iterm $lane_pins {
+  lappend lane_clock_pins $iterm $core_net
+}
+source [file join $flow_dir scripts lane_taps.tcl]
+
+# Repair setup and then hold at the slow and fast corners
+# Hold keeps 10 ps in hand, because flat timing reads hold inside a block 4 to 6 ps worse than
+# the block alone.
+repair_timing -setup -verbose
+flow_hold_exceptions
+repair_timing -hold -hold_margin 10 -verbose
+
+# Legalize and check
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+connect_supplies
+
+write_stage 5_cts
+
+# Report setup at SS and hold at SS and FF per path group
+estimate_parasitics -placement
+set report_dir [file join $build_dir reports]
+file mkdir $report_dir
+write_slack_summary [file join $report_dir 5_cts_setup_SS.txt] max SS
+write_slack_summary [file join $report_dir 5_cts_hold_SS.txt] min SS
+write_slack_summary [file join $report_dir 5_cts_hold_FF.txt] min FF
+report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded \
+  > [file join $report_dir 5_cts_setup_paths.txt]
+report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded \
+  > [file join $report_dir 5_cts_hold_paths.txt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > [file join $report_dir 5_cts_drv.txt]
+report_design_area
