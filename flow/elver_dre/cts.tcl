@@ -80,8 +80,19 @@ set core_mux [[$core_net getFirstOutput] getInst]
 foreach mux [list $core_mux [[$pclk_net getFirstOutput] getInst]] {
   set master_name [[$mux getMaster] getName]
   if {[regexp {^(AO21)x1_ASAP7_75t_[RLS]+$} $master_name -> function]} {
-    $mux swapMaster [$db findMaster ${function}x2_ASAP7_75t_L]
-    puts "Sized [$mux getName] from $master_name to ${function}x2_ASAP7_75t_L"
+    $mux swapMaster [$db findMaster ${function}x2_ASAP7_75t_SL]
+    puts "Sized [$mux getName] from $master_name to ${function}x2_ASAP7_75t_SL"
+  }
+}
+
+# Clock gates in SLVT at twice the drive
+# Every cell on the top's clock paths is SLVT, so that branches balanced at SS stay balanced at FF:
+# with the LVT delay buffers and the RVT gates of the first run, the gated registers ran 60 ps
+# ahead of the ungated ones at FF while level at SS (run r17).
+set gate_master [$db findMaster ICGx2_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_ASAP7_75t_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
   }
 }
 

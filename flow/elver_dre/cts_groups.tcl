@@ -194,7 +194,7 @@ dict for {name mean} $means {
 
 # Delay of each buffer size ahead of a group root, measured on the earliest group
 set delay_masters {}
-foreach name {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
+foreach name {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL} {
   lappend delay_masters [$db findMaster $name]
 }
 set earliest ""
@@ -260,12 +260,11 @@ foreach iterm $lane_pins {
 }
 source [file join $flow_dir scripts lane_taps.tcl]
 
-# Repair setup and then hold at the slow and fast corners
-# Hold keeps 10 ps in hand, because flat timing reads hold inside a block 4 to 6 ps worse than
-# the block alone.
+# Repair setup only
+# Hold waits for the balance stage: with the lanes still early here, the first run repaired
+# 12,141 hold misses, mostly on the lanes' core edges, with 14,219 buffers that the balance
+# then made needless (run r17).
 repair_timing -setup -verbose
-flow_hold_exceptions
-repair_timing -hold -hold_margin 10 -verbose
 
 # Legalize and check
 detailed_placement

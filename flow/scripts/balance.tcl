@@ -58,63 +58,109 @@ foreach inst [$block getInsts] {
 }
 
 # Delay each lane's clock pin until its core-edge registers meet the top's
-# A lane whose core edge runs early gets buffers in front of its pin, each of the size that
-# brings the edge nearest the top's without passing it by more than the tolerance. A lane that
-# runs late is left as it is and shows in the clock report.
+# A lane whose core edge runs early gets buffers in front of its pin. The delay of each size is
+# measured once, in front of the earliest lane's pin, and each lane's shortfall is then filled
+# from that table, largest first, in two rounds with one timing update each: a timing update for
+# each trial took two to three minutes a buffer (run r17). A lane that runs late is left as it
+# is and shows in the clock report.
 set delay_masters {}
-foreach name {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} {
+foreach name {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} {
   lappend delay_masters [[ord::get_db] findMaster $name]
 }
 set tolerance 4.0
 
-# Core edge of a lane less the top's boundary registers, in ps at SS
-proc edge_offset {registers clock_pin} {
-  global lane_edge
-  set top_edge [mean_arrival $registers]
-  set pin_time [expr {1e12 * [dict get [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise] clk_core SS]}]
-  return [list [expr {$pin_time + $lane_edge - $top_edge}] $top_edge $pin_time]
+# Core edge of each lane less the top's boundary registers, in ps at SS
+proc edge_offsets {} {
+  global lanes lane_edge
+  set offsets {}
+  dict for {lane registers} $lanes {
+    set top_edge [mean_arrival $registers]
+    set pin_time [expr {1e12 * [dict get [::clock_arrival::at_vertex [lindex [[get_pins $lane/clk_core] vertices] 0] rise] clk_core SS]}]
+    dict set offsets $lane [expr {$pin_time + $lane_edge - $top_edge}]
+    puts [format "%s: %d top registers at %.1f ps, lane pin %.1f ps, core edge %+.1f ps from the top's" \
+      $lane [llength $registers] $top_edge $pin_time [dict get $offsets $lane]]
+  }
+  return $offsets
 }
 
-dict for {lane registers} $lanes {
+# Put one buffer beside a lane's pin, between the tree and the lane
+set delay_count 0
+proc delay_lane {lane master} {
+  global block delay_count
   set iterm [[$block findInst $lane] findITerm clk_core]
-  set clock_pin [get_pins $lane/clk_core]
-  for {set added 0} {$added < 16} {incr added} {
-    lassign [edge_offset $registers $clock_pin] offset top_edge pin_time
-    puts [format "%s: %d top registers at %.1f ps, lane pin %.1f ps, core edge %+.1f ps from the top's" \
-      $lane [llength $registers] $top_edge $pin_time $offset]
-    if {$offset >= -$tolerance} {
-      break
-    }
+  set box [$iterm getBBox]
+  set buffer [odb::dbInst_create $block $master "${lane}_clock_delay_$delay_count"]
+  set net [odb::dbNet_create $block "${lane}_clock_$delay_count"]
+  incr delay_count
+  $net setSigType CLOCK
+  set tree_net [$iterm getNet]
+  $iterm disconnect
+  [$buffer findITerm A] connect $tree_net
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
 
-    # Put one buffer beside the pin, between the tree and the lane, and size it
-    set box [$iterm getBBox]
-    set buffer [odb::dbInst_create $block [lindex $delay_masters 0] "${lane}_clock_delay_$added"]
-    set net [odb::dbNet_create $block "${lane}_clock_$added"]
-    $net setSigType CLOCK
-    set tree_net [$iterm getNet]
-    $iterm disconnect
-    [$buffer findITerm A] connect $tree_net
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    set best_master ""
-    foreach master $delay_masters {
-      $buffer swapMaster $master
-      estimate_parasitics -placement
-      set trial [lindex [edge_offset $registers $clock_pin] 0]
-      if {$trial <= $tolerance && ($best_master eq "" || $trial > $best_offset)} {
-        set best_master $master
-        set best_offset $trial
-      }
-    }
-    if {$best_master eq ""} {
-      set best_master [lindex $delay_masters 0]
-    }
-    $buffer swapMaster $best_master
-    estimate_parasitics -placement
+set offsets [edge_offsets]
+set earliest ""
+dict for {lane offset} $offsets {
+  if {$earliest eq "" || $offset < [dict get $offsets $earliest]} {
+    set earliest $lane
   }
 }
+set delays {}
+if {[dict get $offsets $earliest] < -$tolerance} {
+  set clock_pin [get_pins $earliest/clk_core]
+  set before [expr {1e12 * [dict get [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise] clk_core SS]}]
+  set buffer [delay_lane $earliest [lindex $delay_masters 0]]
+  foreach master $delay_masters {
+    $buffer swapMaster $master
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set after [expr {1e12 * [dict get [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise] clk_core SS]}]
+    dict set delays $master [expr {$after - $before}]
+    puts [format "  %s ahead of %s: %.1f ps" [$master getName] $earliest [dict get $delays $master]]
+  }
+  # Keep the trial buffer at the size that fits the earliest lane's shortfall best
+  set shortfall [expr {-[dict get $offsets $earliest]}]
+  set kept ""
+  dict for {master delay} $delays {
+    if {$delay <= $shortfall + $tolerance && ($kept eq "" || $delay > [dict get $delays $kept])} {
+      set kept $master
+    }
+  }
+  if {$kept eq ""} {
+    set kept [lindex $delay_masters 0]
+  }
+  $buffer swapMaster $kept
+  estimate_parasitics -placement
+  foreach round {1 2} {
+    set offsets [edge_offsets]
+    set added 0
+    dict for {lane offset} $offsets {
+      set shortfall [expr {-$offset}]
+      while {$shortfall > $tolerance} {
+        set chosen ""
+        dict for {master delay} $delays {
+          if {$delay <= $shortfall + $tolerance && ($chosen eq "" || $delay > [dict get $delays $chosen])} {
+            set chosen $master
+          }
+        }
+        if {$chosen eq ""} {
+          break
+        }
+        delay_lane $lane $chosen
+        incr added
+        set shortfall [expr {$shortfall - [dict get $delays $chosen]}]
+      }
+    }
+    estimate_parasitics -placement
+    puts "Round $round: $added lane delay buffers"
+  }
+}
+set offsets [edge_offsets]
 
 # Repair hold on the balanced tree, then legalize
 flow_hold_exceptions
