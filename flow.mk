@@ -129,7 +129,7 @@ top-shift: top-balance
 	$(call hashed_stage,elver_dre,5_shift,$(TOP_BUILD)/5_shift.odb,$(TOP_BUILD)/stamps/5_balance $(LANE_VIEWS) $(TOP_SHIFT_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/shift.tcl,run-top-shift)
 
 top-grt: top-shift
-	$(call hashed_stage,elver_dre,6_grt,$(TOP_BUILD)/6_grt.odb,$(TOP_BUILD)/stamps/5_shift $(LANE_VIEWS) $(TOP_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/grt.tcl,run-top-grt)
+	$(call hashed_stage,elver_dre,6_grt,$(TOP_BUILD)/6_grt.odb,$(TOP_BUILD)/stamps/5_shift $(LANE_VIEWS) $(TOP_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_ROOT)/flow/elver_dre/grt.tcl,run-top-grt)
 
 top-route: top-grt
 	$(call hashed_stage,elver_dre,6_route,$(TOP_BUILD)/6_route.odb,$(TOP_BUILD)/stamps/6_grt $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/route.tcl,run-top-route)
@@ -229,7 +229,7 @@ run-top-shift:
 	$(call openroad_stage,elver_dre,$(TOP_SDC),shift.tcl,5_shift,SHIFT_SOURCE=5_balance SHIFT_SDC_FILE=$(TOP_SHIFT_SDC))
 
 run-top-grt:
-	$(call openroad_stage,elver_dre,$(TOP_SDC),grt.tcl,6_grt,ROUTE_SOURCE=5_shift)
+	$(call openroad_stage,elver_dre,$(TOP_SDC),../elver_dre/grt.tcl,6_grt,ROUTE_SOURCE=5_shift)
 
 run-top-route:
 	$(call openroad_stage,elver_dre,$(TOP_SDC),route.tcl,6_route)

@@ -68,3 +68,23 @@ set_false_path -hold -from [get_ports prst_n]
 # unchecked here too. The scan shift simulation checks every chain bit for bit.
 set crossing_ends [get_pins *meta*/D]
 set_false_path -hold -to $crossing_ends
+
+# Held APB request and response
+# In func these are crossings, bounded and with no hold check (see the func
+# constraints). In shift every register loads its scan input, so no data input
+# is sampled, while the pclk tree clocks the bridge some 450 ps before the core
+# tree clocks the register file: checked, the crossings' data inputs took chains
+# of 60 hold buffers, which then broke their functional bound by 903 ps (run r17).
+# Leave the hold of the data inputs that these registers reach unchecked here
+# too. Their scan outputs keep every check, and the scan shift simulation checks
+# every chain bit for bit.
+set data_inputs {}
+foreach pin [all_registers -data_pins] {
+  if {[string match */D [get_full_name $pin]]} {
+    lappend data_inputs $pin
+  }
+}
+set held_request [get_pins {*u_apb_bridge*req_write*/CLK *u_apb_bridge*req_addr*/CLK *u_apb_bridge*req_wdata*/CLK}]
+set_false_path -hold -from $held_request -to $data_inputs
+set held_response [get_pins {*u_registers*rsp_rdata*/CLK *u_registers*rsp_error*/CLK}]
+set_false_path -hold -from $held_response -to $data_inputs

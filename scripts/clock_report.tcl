@@ -73,7 +73,12 @@ foreach clock [all_clocks] {
 }
 foreach clock [lsort $clock_names] {
   if {![dict exists $latencies $clock]} {
-    verdict 0 "latency of $clock" "no register is clocked by it"
+    # At the top, a vault clock goes straight to its lane, whose own report covers its tree
+    if {$level eq "elver_dre" && [string match vclk* $clock]} {
+      say [format "INFO  %-30s %s" "latency of $clock" "no top register; it clocks only its lane's vclk pin, listed below"]
+    } else {
+      verdict 0 "latency of $clock" "no register is clocked by it"
+    }
     continue
   }
   lassign [domain_limits $clock] insertion_limit skew_limit
