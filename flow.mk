@@ -132,7 +132,7 @@ top-grt: top-shift
 	$(call hashed_stage,elver_dre,6_grt,$(TOP_BUILD)/6_grt.odb,$(TOP_BUILD)/stamps/5_shift $(LANE_VIEWS) $(TOP_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_ROOT)/flow/elver_dre/grt.tcl,run-top-grt)
 
 top-route: top-grt
-	$(call hashed_stage,elver_dre,6_route,$(TOP_BUILD)/6_route.odb,$(TOP_BUILD)/stamps/6_grt $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/route.tcl,run-top-route)
+	$(call hashed_stage,elver_dre,6_route,$(TOP_BUILD)/6_route.odb,$(TOP_BUILD)/stamps/6_grt $(FLOW_TCL)/kit.tcl $(FLOW_ROOT)/flow/elver_dre/route.tcl,run-top-route)
 
 top-final: top-route
 	$(call hashed_stage,elver_dre,6_final,$(call FINAL_OUTPUTS,$(TOP_BUILD)),$(TOP_BUILD)/stamps/6_route $(TOP_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/final.tcl,run-top-final)
@@ -232,7 +232,7 @@ run-top-grt:
 	$(call openroad_stage,elver_dre,$(TOP_SDC),../elver_dre/grt.tcl,6_grt,ROUTE_SOURCE=5_shift)
 
 run-top-route:
-	$(call openroad_stage,elver_dre,$(TOP_SDC),route.tcl,6_route)
+	$(call openroad_stage,elver_dre,$(TOP_SDC),../elver_dre/route.tcl,6_route)
 
 run-top-final:
 	$(call openroad_stage,elver_dre,$(TOP_SDC),final.tcl,6_final)

@@ -170,3 +170,13 @@ um2 of placed standard cells. A dash means the stage that gives the figure was n
      - 0
      - 4,472 router markers, 18 DRC markers sampled
      - 6,875 (45,524 cells, 58.3%)
+   * - r16
+     - 2cca4f1 and the versions just before it
+     - elver_dre, clock trunk trials on run r14's placement
+     - clock tree (groups balanced, before repair)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - groups 527 to 545 ps at SS, 51 delay buffers

@@ -215,10 +215,21 @@ foreach iterm $registers {
 # some 200 ps before the taps, and their FIFOs stand within 130 um of it.
 set root_net [lindex $trunk_nets 0]
 set clusters {}
+set gate_x 0.0
+set gate_y 0.0
 foreach iterm $gates {
   set gate [$iterm getInst]
   dict lappend clusters [file dirname [$gate getName]] $iterm
 }
+# One buffer at the gates' centre takes the clock from the root for all eight roots, so that
+# the root's own net stays short: on the global route's wires, with the gate roots on it, the
+# root net took 130 ps to the first level-1 buffer at SS against 35 at placement (run r17).
+foreach iterm $gates {
+  lassign [centre [$iterm getInst]] x y
+  set gate_x [expr {$gate_x + $x / [llength $gates]}]
+  set gate_y [expr {$gate_y + $y / [llength $gates]}]
+}
+set gate_trunk [place_buffer $trunk_master clk_gate_trunk $gate_x $gate_y $root_net]
 set gated_nets {}
 set cluster_index 0
 dict for {module members} $clusters {
@@ -230,7 +241,7 @@ dict for {module members} $clusters {
     set sum_y [expr {$sum_y + $y}]
   }
   set count [llength $members]
-  set net [place_buffer $tap_master clk_gate_root_$cluster_index [expr {$sum_x / $count}] [expr {$sum_y / $count}] $root_net]
+  set net [place_buffer $tap_master clk_gate_root_$cluster_index [expr {$sum_x / $count}] [expr {$sum_y / $count}] $gate_trunk]
   foreach iterm $members {
     $iterm connect $net
     set gated [[[$iterm getInst] findITerm GCLK] getNet]

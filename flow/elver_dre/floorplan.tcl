@@ -64,6 +64,17 @@ $descriptor setOrient MY
 set descriptor_height [expr {[[$descriptor getMaster] getHeight] / double($dbu)}]
 set descriptor_y [snap [expr {$core_y1 - $descriptor_height}] 0.27]
 $descriptor setLocation [expr {round($core_x0 * $dbu)}] [expr {round($descriptor_y * $dbu)}]
+
+# Move it right and down by less than a track, so that its M4 pins sit on the M4 rows and M5
+# columns of tracks. With its pins 12 nm off the tracks, one of its nets kept a pin that the
+# detailed router never reached, and the route stopped after its first pass (DRT-0206, run r17).
+set pin_box [[$descriptor findITerm {rd_out[0]}] getBBox]
+set pitch [expr {round(0.048 * $dbu)}]
+set offset [expr {round(0.012 * $dbu)}]
+set shift_x [expr {($pitch - (([$pin_box xMin] + [$pin_box xMax]) / 2 - $offset) % $pitch) % $pitch}]
+set shift_y [expr {-((([$pin_box yMin] + [$pin_box yMax]) / 2 - $offset) % $pitch)}]
+set location [$descriptor getLocation]
+$descriptor setLocation [expr {[lindex $location 0] + $shift_x}] [expr {[lindex $location 1] + $shift_y}]
 $descriptor setPlacementStatus FIRM
 
 # Put each vault port on the die edge straight across from the lane pin that it feeds

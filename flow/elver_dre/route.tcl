@@ -1,0 +1,30 @@
+# Top detailed routing
+#
+# The lane's stage (flow/scripts/route.tcl) routes ten threads for eight passes. The top's first
+# pass took 21.5 minutes on ten threads and left 32,031 markers (run r17), so the top routes on
+# fourteen threads for three passes, and the markers left stand in the pending list. The thread
+# count is pinned so that the route repeats exactly.
+
+source [file join [file dirname [info script]] .. scripts kit.tcl]
+
+read_db [file join $build_dir 6_grt.odb]
+set block [ord::get_db_block]
+set report_dir [file join $build_dir reports]
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+
+set_thread_count 14
+detailed_route -output_drc [file join $report_dir 6_route_drc.rpt] -droute_end_iter 3 -verbose 1
+check_antennas -report_file [file join $report_dir 6_route_antenna.rpt]
+
+# Fill the rows after routing, each row with the fillers of its own threshold voltage
+set fillers {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+connect_supplies
+check_placement -verbose
+
+write_stage 6_route
