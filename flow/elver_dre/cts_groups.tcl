@@ -185,6 +185,15 @@ proc group_means {} {
   }
   return $means
 }
+
+# Hang the lanes on the trunk before the groups are balanced, so that the balance counts
+# their load: hung after it, two lanes slowed their trunk branch and came 45 ps late (run r17)
+set lane_clock_pins {}
+foreach iterm $lane_pins {
+  lappend lane_clock_pins $iterm $core_net
+}
+source [file join $flow_dir scripts lane_taps.tcl]
+
 set means [group_means]
 set target [tcl::mathfunc::max {*}[dict values $means]]
 puts [format "Groups before balance: %.1f to %.1f ps at SS" [tcl::mathfunc::min {*}[dict values $means]] $target]
@@ -252,13 +261,6 @@ foreach round {1 2} {
 dict for {name mean} $means {
   puts [format "  %-24s %7.1f ps, %d registers" $name $mean [llength [lindex [dict get $groups $name] 1]]]
 }
-
-# Hang the lanes on the trunk, at a net that reaches them early enough
-set lane_clock_pins {}
-foreach iterm $lane_pins {
-  lappend lane_clock_pins $iterm $core_net
-}
-source [file join $flow_dir scripts lane_taps.tcl]
 
 # Repair setup only
 # Hold waits for the balance stage: with the lanes still early here, the first run repaired

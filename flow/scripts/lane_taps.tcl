@@ -44,8 +44,10 @@ set register_times {}
 dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
   lappend register_times [expr {1e12 * [dict get $corners SS]}]
 }
-set target [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times] - $lane_edge - 20.0}]
-puts [format "Lane clock pins aim at %.1f ps at SS, %.1f ps ahead of the top registers' mean" $target [expr {$lane_edge + 20.0}]]
+# The groups are balanced to the latest after this, so the pins aim at the latest register.
+# Aimed at the mean, before the balance, two lanes took nets 270 um away (run r17).
+set target [expr {[tcl::mathfunc::max {*}$register_times] - $lane_edge - 20.0}]
+puts [format "Lane clock pins aim at %.1f ps at SS, %.1f ps ahead of the top's latest register" $target [expr {$lane_edge + 20.0}]]
 foreach {iterm root} $lane_clock_pins {
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -63,19 +65,30 @@ foreach {iterm root} $lane_clock_pins {
     set driver_box [[$driver getInst] getBBox]
     set distance [expr {abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - $pin_x) \
       + abs(([$driver_box yMin] + [$driver_box yMax]) / 2 - $pin_y)}]
-    # Prefer the latest net within reach, then the nearest
-    set score [expr {($target - $time) + $distance / double([$block getDbUnitsPerMicron])}]
-    if {$chosen eq "" || $score < $best} {
+    # Take the nearest net that is early enough: the balance stage delays the pin to its mark,
+    # while a long wire to a far net slowed that trunk branch by 130 ps at SS (run r17)
+    if {$chosen eq "" || $distance < $best} {
       set chosen $net
-      set best $score
+      set best $distance
       set chosen_time $time
     }
   }
   if {$chosen eq ""} {
     error "no tree net arrives by $target ps for [[$iterm getInst] getName]"
   }
-  $iterm connect $chosen
-  puts [format "Hung %s/clk_core on %s, %.1f ps at SS" [[$iterm getInst] getName] [$chosen getName] $chosen_time]
+
+  # Drive the pin from a buffer of its own beside it, so that the trunk sees one small input
+  set lane [[$iterm getInst] getName]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] ${lane}_clock_root]
+  set lane_net [odb::dbNet_create $block ${lane}_clock_root_net]
+  $lane_net setSigType CLOCK
+  [$buffer findITerm A] connect $chosen
+  [$buffer findITerm Y] connect $lane_net
+  $iterm connect $lane_net
+  $buffer setLocation [expr {$pin_x - [[$buffer getMaster] getWidth] / 2}] [expr {$pin_y - [[$buffer getMaster] getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "Hung %s/clk_core on %s through %s_clock_root, %.1f ps at SS, %.1f um away" $lane [$chosen getName] \
+    $lane $chosen_time [expr {$best / double([$block getDbUnitsPerMicron])}]]
 }
 
 # Estimate the wires again, since the lanes' pins now load the tree
