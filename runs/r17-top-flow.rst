@@ -96,3 +96,22 @@ On the global route's wires, the trunk's root net, which also feeds the eight ga
 takes 130 ps to the first level-1 buffer at SS (35 ps at placement), and a gate's last leaf
 wire up to 92 ps at FF (35 ps at placement), so the gated and ungated groups drift apart. The
 gates want a trunk branch of their own; that and the scan inputs across groups are open.
+
+Detailed route
+--------------
+
+The first detailed route (ten threads, eight passes, the lane's stage) finished its first pass in
+21.5 minutes with 32,031 markers and then stopped:
+
+.. code-block:: text
+
+   Error: net18968 1 pin not visited #guides = 17
+   Error: checkConnectivity break, net net18968
+   [ERROR DRT-0206] checkConnectivity error.
+
+The net's unvisited wires lie at x 34.3 um, y 239.4 um, on the descriptor macro's pin row, and the
+router had warned for all 521 of the macro's pins that no track passes through their centre
+(DRT-0419): the macro stood 12 nm off the M4 and M5 tracks. The floorplan now moves it onto them
+by less than a track, as the lane does for its register files, and the top repeats from its
+floorplan. It also gives the eight gate roots one buffer of their own on the trunk's root net,
+and routes on fourteen threads for three passes.

@@ -22,11 +22,15 @@ copied from `build/<level>/reports/`.
 
 The design is **not signed off**. The RTL is frozen (see below), and the testbench covers every line
 and branch of both levels. The lane goes through the whole flow to GDS and hand-off views, and
-`signoff run` ran whole on its routed GDS (run r15): 21 checks pass, and routing, LVS, DRC, IR drop,
-slack and electrical stay open with their figures in `signoff/pending`. The top goes through
-placement. It has no usable clock tree yet (run r14), so it has no routing, GDS or whole sign-off run.
-Figures come from the runs in `runs/index.rst`, each at the commit
-named there; the table's figures come from run r15 unless another run is named.
+`signoff run` ran whole on its routed GDS (run r15; rebuilt by `make` in run r17 with the same
+figures): 21 checks pass, and routing, LVS, DRC, IR drop, slack and electrical stay open with their
+figures in `signoff/pending`. The top now has its own clock trunk (runs r16 to r18): an H-tree of
+placed SLVT buffers from the clock multiplexer to eight taps along the spine, leaf trees below the
+taps and behind the clock gates, and groups balanced by measured delay buffers. Its first detailed
+route stopped with a router error at the descriptor macro's off-track pins (r17); the floorplan now
+puts them on tracks and run r18 routes the top again. Until that route and its sign-off run are
+recorded here, the top has no GDS and no whole sign-off run. Figures come from the runs in
+`runs/index.rst`, each at the commit named there.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -41,14 +45,16 @@ named there; the table's figures come from run r15 unless another run is named.
 | lane hold, func, SS / TT / FF | 0 ps or better | +21.2 / +8.6 / +2.1 ps | r15 |
 | lane hold, shift, SS | 0 ps or better | +23.5 ps by `make hold-summary`, -67.2 ps by the sign-off run (two scan inputs) | r15 |
 | lane insertion / skew, clk_core and vclk | 350 / 80 ps | 221 / 43 and 277 / 45 ps at SS | r15 |
-| clk_core through the hierarchy, boundary balance | 595 ps, 100 ps skew, 10 ps | not met: the top has no usable clock tree | r14 |
-| hold-fix buffers | under 8% (lane), 10% (top) | 8.71% lane; top 8.2 to 9.1% in the trials | r15, r14 |
+| top clk_core groups after balance, SS | 495 to 595 ps | 504 to 517 ps, placement estimates | r18 |
+| clk_core through the hierarchy, skew | 595 ps, 100 ps | 592.2 ps and 61.4 ps at SS on the balanced placement of r17 | r17 |
+| lane boundary balance at SS | within 10 ps | r17: all eight within 8.5 ps; r18: four within 10 ps, lanes 0 and 4 29 and 33 ps early, lanes 3 and 7 48 and 50 ps late | r17, r18 |
+| hold-fix buffers | under 8% (lane), 10% (top) | 8.71% lane; top not yet measured on a routed database | r15 |
 | SLVT share | at most 28% | 14.2% of the lane's cells | r15 |
 | static IR drop, lane | 0.5% | 0.54% VDD, 11.1% VSS | r15 |
 | lane router and DRC markers | 0 | 4,472 router markers, 18 DRC markers in the sampled windows, 48 shorts | r15 |
 | scan shift | every chain | the lane's 8 chains on its final netlist; the top not run | r15 |
 | four-state control outputs after reset | none unknown | 30 of 30 (top) and 14 of 14 (lane), RTL and synthesized | CI of r15, `make four-state` |
-| CI on a clean clone | about 20 min | 26 min on a fresh clone of 01f6b08 (`.ci/run`, empty home) | r15 |
+| CI on a clean clone | about 20 min | 25 min on a fresh clone of 04bf77a (`.ci/run`, empty home) | r17 |
 
 ### RTL freeze
 
@@ -69,10 +75,15 @@ four-state simulation of the control outputs, and the lane flow through routing,
 
 Each item that the sign-off command judges stands in `signoff/pending` with its figure.
 
-* The top's clock tree (run r14). Neither tree tried is usable: the top's registers are clocked at
-  618 to 750 ps at SS and hold repair does not converge. The spine trunk of the plan has to be built
-  by the flow itself. Until then the top has no routing, GDS, final netlist or whole sign-off run,
-  and flat timing, the top's hold rows and its scan shift simulation are not run.
+* The top's route and sign-off. Run r17's detailed route stopped after its first pass (DRT-0206 at
+  the descriptor macro's pin row); run r18 repeats the top from its floorplan with the macro on
+  tracks. The top's GDS, whole sign-off run, flat timing, hold rows and scan shift simulation wait
+  for it.
+* The top's clock tree: the lanes' boundary in r18 (lanes 3 and 7 about 50 ps late, since the net
+  that each hangs on is 101 um away and the pin lands 70 ps after its driver; lanes 0 and 4 still
+  30 ps early after two rounds of delay), hold misses between ungated leaf trees and the registers
+  behind clock gates (scan inputs), which grew on the global route's wires (-85.7 ps at FF in r17),
+  and the input ports' hold against the mean clock arrival.
 * The top's size: 71,859 synthesized cells against the ceiling of 51,000; the crossbar's ingress
   FIFOs, launch registers and 8:1 multiplexers are most of it.
 * The lane's routing: 4,472 router markers, 48 shorts and 18 DRC markers, mostly at the register
@@ -83,8 +94,11 @@ Each item that the sign-off command judges stands in `signoff/pending` with its 
 * The vault inputs' hold at the top: their budget counts from the vault clock at the die edge, and
   the lanes clock their vault registers about 300 ps later (see the integration notes).
 * Mutant 101 is proved equivalent in `formal/`, but the sign-off command still counts it.
-* `tb/four_state_tb.sv` repeats its sampling code for the top and the lane, and `flat_timing.tcl`
-  restates the lane's crossing exceptions; both want factoring.
+* Repeated code: `tb/four_state_tb.sv` samples the top and the lane with the same code,
+  `flat_timing.tcl` restates the lane's crossing exceptions, the top's global-route and route
+  stages (`flow/elver_dre/grt.tcl`, `route.tcl`) repeat most of the lane's, which they could not
+  change without routing the lane again, and `cts_groups.tcl` and `balance.tcl` each have their own
+  delay-buffer insertion.
 
 ## Tools
 
@@ -98,11 +112,11 @@ for `make model`. Nothing else is downloaded.
 | command | what it does |
 |---|---|
 | `make ci` | the test command, run by `.ci/run`: lock, design, bench and mutants of the top, the lane's bench where it stands, the lane flow through placement with its floorplan and scan check, `signoff run --early` on both levels, the four-state simulation and the writer proof |
-| `make signoff` | both levels to GDS, `signoff run` whole on each, then `make checks`; it stops at the top's clock tree for now and has not run end to end |
+| `make signoff` | both levels to GDS, `signoff run` whole on each, then `make checks`; it has not run end to end from a clean checkout |
 | `make checks` | the project's own checks on the routed levels: floorplan and scan, clocks, scan shift, four-state, flat timing, hold summary, hold-buffer and SLVT shares and utilization, the writer proof |
 | `make lint`, `make bench`, `make model`, `make formal` | Verilator lint, lock, design and bench checks of both levels, the Murphi models, the writer proof |
 | `make lane-gds`, `make lane-views` | the lane through synthesis, floorplan, power grid, placement and scan, clock tree, shift hold repair, global and detailed routing, the final database and its GDS; then its LEF and one Liberty view per corner |
-| `make top-place`, `make top-cts` | the top through placement, and through the clock tree (not usable yet, see run r14) |
+| `make top-place`, `make top-route` | the top through placement, and through its clock trunk, boundary balance, shift hold repair, global and detailed routing |
 | `make lane-check`, `make top-check`, `make lane-clocks` | the floorplan and scan check, the insertion and skew report |
 | `make scan-shift`, `make four-state`, `make flat-timing`, `make hold-summary`, `make area-report` | the own checks one by one |
 
