@@ -180,3 +180,23 @@ um2 of placed standard cells. A dash means the stage that gives the figure was n
      - ``-``
      - ``-``
      - groups 527 to 545 ps at SS, 51 delay buffers
+   * - r17
+     - 2cca4f1 to a4bcb86
+     - both levels, ``make`` of the lane and the top through detailed routing
+     - top detailed route, stopped after its first pass (DRT-0206)
+     - -6.1 (top clk_core at global route, after repair)
+     - -6.1
+     - -85.7 FF (top, global route)
+     - 0
+     - 32,031 router markers after the first pass
+     - ``-``
+   * - r18
+     - 57eb2fd
+     - elver_dre, ``make -f flow.mk top-route`` from the floorplan
+     - see its record
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
