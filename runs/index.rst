@@ -193,10 +193,10 @@ um2 of placed standard cells. A dash means the stage that gives the figure was n
    * - r18
      - 57eb2fd
      - elver_dre, ``make -f flow.mk top-route`` from the floorplan
-     - see its record
-     - ``-``
-     - ``-``
-     - ``-``
-     - ``-``
+     - global route, stopped during its setup repair
+     - -2,162.0 (top clk_core at global route, before repair)
+     - -60,958.8
+     - -124.8 FF (top, global route)
+     - 0
      - ``-``
      - ``-``

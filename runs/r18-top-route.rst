@@ -46,3 +46,25 @@ Lanes 3 and 7 land 70 ps after their net's driver (101 um of wire and their own 
 the 20 ps margin of the aim did not cover; lanes 0 and 4 hung on a net at 107 ps and two rounds
 of delay buffers did not bring them all the way. Both want a margin from the pin's own arrival
 and more rounds; the route went ahead on this tree.
+
+Global route, and the stop
+--------------------------
+
+Global routing took 19 minutes this time and ended without overflow (20.3% of the resources used).
+On its wires, before repair, the func constraints read:
+
+.. code-block:: text
+
+   clk_core                        -2162.0     -60958.8        169   (setup, SS)
+   clk_core                         -124.8     -58707.7       4628   (hold, FF)
+
+The worst setup path is the job broadcast to lane 7: one placed buffer drives
+``u_lane7/job_data[27]`` over the whole die and takes 2,574 ps on the routed estimate, and the lane
+pins that hang far from their trunk net (lane 7's clock root at 1,415 ps at the capture edge) add
+to it. The stage's setup repair was running when the run was stopped, with no time left in the
+session for the detailed route and the sign-off run.
+
+Two earlier attempts of this pass kept running after their make was stopped, because their
+OpenROAD processes were not ended with them, and wrote ``5_shift.odb`` and ``6_grt.odb`` into the
+same folder until this run's stages wrote theirs. The figures above were read from this run's
+own reports (written 09:40); the stage's own stamp was never written, so ``make`` repeats it.

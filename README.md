@@ -28,8 +28,9 @@ figures in `signoff/pending`. The top now has its own clock trunk (runs r16 to r
 placed SLVT buffers from the clock multiplexer to eight taps along the spine, leaf trees below the
 taps and behind the clock gates, and groups balanced by measured delay buffers. Its first detailed
 route stopped with a router error at the descriptor macro's off-track pins (r17); the floorplan now
-puts them on tracks and run r18 routes the top again. Until that route and its sign-off run are
-recorded here, the top has no GDS and no whole sign-off run. Figures come from the runs in
+puts them on tracks. Run r18 took the top from its floorplan to global routing, where setup read
+-2,162 ps at SS (the job broadcast to lane 7) and hold -124.8 ps at FF, and was stopped there. So the
+top has no detailed route, GDS or whole sign-off run. Figures come from the runs in
 `runs/index.rst`, each at the commit named there.
 
 | target | specification | measured | run |
@@ -76,9 +77,10 @@ four-state simulation of the control outputs, and the lane flow through routing,
 Each item that the sign-off command judges stands in `signoff/pending` with its figure.
 
 * The top's route and sign-off. Run r17's detailed route stopped after its first pass (DRT-0206 at
-  the descriptor macro's pin row); run r18 repeats the top from its floorplan with the macro on
-  tracks. The top's GDS, whole sign-off run, flat timing, hold rows and scan shift simulation wait
-  for it.
+  the descriptor macro's pin row); run r18, with the macro on tracks, stopped at global route with
+  setup at -2,162 ps (one buffer drives the job broadcast to lane 7 across the die) and hold at
+  -124.8 ps at FF. The top's detailed route, GDS, whole sign-off run, flat timing, hold rows, scan
+  shift simulation and hold-buffer share wait for a route that converges.
 * The top's clock tree: the lanes' boundary in r18 (lanes 3 and 7 about 50 ps late, since the net
   that each hangs on is 101 um away and the pin lands 70 ps after its driver; lanes 0 and 4 still
   30 ps early after two rounds of delay), hold misses between ungated leaf trees and the registers
