@@ -224,6 +224,117 @@ foreach iterm $registers {
   $iterm connect [lindex $leaf_nets [tap_of [$iterm getInst]]]
 }
 
+# The APB tree takes the scan clock from the trunk in test mode
+# Synthesis shares one AND2 (scan_clk and test_mode) between the two multiplexers, so in shift the
+# APB registers got the scan clock through the pclk multiplexer and its own short tree at 124 ps at
+# SS, while the core registers got it through the trunk at a mean of 670 ps, and sign-off's
+# port-register skew for scan_clk read 545.6 ps against 500, with 34 of the 74 outputs missing
+# hold at FF (run r27). The pclk multiplexer's test input now takes the clock from the trunk tap
+# nearest to it, through repeaters and an AND2 with test_mode of its own, so that in test mode the
+# APB tree hangs below the trunk like a leaf tree. The function stays as written: in test mode the
+# trunk carries scan_clk, and outside it the AND2 gives 0, as the shared one did.
+set pclk_mux [[$pclk_net getFirstOutput] getInst]
+set pclk_scan_pin [$pclk_mux findITerm B]
+set shared_and_net [$pclk_scan_pin getNet]
+if {$shared_and_net eq "NULL" || [$shared_and_net getFirstOutput] eq "NULL"} {
+  error "the pclk multiplexer's B input has no driver"
+}
+set shared_and [[$shared_and_net getFirstOutput] getInst]
+if {![string match AND2* [[$shared_and getMaster] getName]]} {
+  error "the pclk multiplexer's B input comes from [[$shared_and getMaster] getName], not an AND2"
+}
+# One of the AND2's inputs comes from the scan_clk port, through the port's input buffer, and
+# the other from test_mode
+proc port_behind {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+set test_mode_net ""
+set scan_clk_net ""
+foreach pin {A B} {
+  set net [[$shared_and findITerm $pin] getNet]
+  switch -- [port_behind $net] {
+    scan_clk {set scan_clk_net $net}
+    test_mode {set test_mode_net $net}
+  }
+}
+if {$test_mode_net eq "" || $scan_clk_net eq ""} {
+  error "the shared AND2 [$shared_and getName] does not join scan_clk and test_mode"
+}
+lassign [centre $pclk_mux] apb_x apb_y
+set nearest_tap ""
+foreach x $tap_x net $tap_nets {
+  set distance [expr {abs($x - $apb_x) + abs($spine_y - $apb_y)}]
+  if {$nearest_tap eq "" || $distance < $best_tap} {
+    set nearest_tap $net
+    set best_tap $distance
+    set nearest_x $x
+  }
+}
+set apb_feed [buffer_run clk_apb_feed $nearest_x $spine_y $apb_x $apb_y $nearest_tap $max_step]
+set apb_gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_SL] clk_apb_scan_gate]
+set apb_gate_net [odb::dbNet_create $block clk_apb_scan]
+$apb_gate_net setSigType CLOCK
+[$apb_gate findITerm A] connect $apb_feed
+[$apb_gate findITerm B] connect $test_mode_net
+[$apb_gate findITerm Y] connect $apb_gate_net
+$apb_gate setLocation [expr {round(($apb_x + 2.0) * $dbu)}] [expr {round($apb_y * $dbu)}]
+$apb_gate setPlacementStatus PLACED
+$pclk_scan_pin disconnect
+$pclk_scan_pin connect $apb_gate_net
+puts [format "APB scan clock from the trunk tap at x %.1f, %.1f um from the pclk multiplexer %s" \
+  $nearest_x $best_tap [$pclk_mux getName]]
+
+# Clock gates at the centre of their registers before the gate roots are placed
+# The tree builder moves each clock gate to the centre of its output net's bounding box before it
+# builds that net's tree. Run r23's tree built each gate root's tree after that move; with the
+# port buffers of run r28 it built gate root 4's tree first, at the gates' placed centre
+# (383.3, 154.6), then moved the eight gates of ingress FIFO 3 to about (469, 145), and the tree's
+# last two nets ran 86 um to them: on the global route that group came 349.5 ps later than its
+# placement estimate and set every other group's target (scratch run on run r15's lane views).
+# Each gate now stands at the centre of its registers' bounding box before the gate roots are
+# placed at the gates' centre, so that the builder has nothing left to move.
+set gate_moves {}
+foreach iterm $gates {
+  set gate [$iterm getInst]
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach sink [$gated getITerms] {
+    if {![$sink isInputSignal]} {
+      continue
+    }
+    lassign [centre [$sink getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} {
+    continue
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+  lassign [centre $gate] x0 y0
+  set master [$gate getMaster]
+  $gate setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu - [$master getHeight] / 2)}]
+  lappend gate_moves [expr {abs($x - $x0) + abs($y - $y0)}]
+}
+if {[llength $gate_moves] > 0} {
+  puts [format "Clock gates to their registers' centres: %d gates, moved up to %.1f um" \
+    [llength $gate_moves] [tcl::mathfunc::max {*}$gate_moves]]
+}
+
 # Clock gates from the trunk's root, one buffered feed for each ingress FIFO's gates
 # A gate and the leaf tree behind it take about 310 ps at SS, against some 150 ps for an ungated
 # leaf tree, so the gates take the clock from the root in the spine's middle, where it arrives

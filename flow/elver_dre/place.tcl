@@ -23,4 +23,16 @@ proc ::global_placement {args} {
     -pad_left 1 -pad_right 1
 }
 
+# Buffer the outputs too
+# The shared stage buffers every input port. The top's placement of run r23, which runs r25 and r27
+# still used, predates that, and sign-off counted 2,922 of its 3,280 ports meeting logic with no
+# buffer between, inputs and outputs alike (run r27). Here the shared stage's buffer_ports call
+# also puts a buffer in front of every output port.
+rename ::buffer_ports ::buffer_ports_shared
+proc ::buffer_ports {args} {
+  ::buffer_ports_shared {*}$args
+  puts "Top: buffer every output port as well"
+  ::buffer_ports_shared -outputs -buffer_cell BUFx2_ASAP7_75t_R
+}
+
 source [file join [file dirname [info script]] .. scripts place.tcl]

@@ -118,16 +118,14 @@ proc read_sdc_strict {file} {
   }
 }
 
-# Leave the vault inputs out of hold repair at the top
-# Their budget counts from the vault clock at the die edge, while the lanes' vault registers are
-# clocked some 300 ps later at SS, so every vault input misses hold at its lane by about that
-# much. Repair would string thousands of buffers in the edge strip, so the miss is left to the
-# sign-off report instead.
+# Hold exceptions of the flow's own repair
+# The top once left its vault inputs out of hold repair: their budget counts from the vault clock
+# at the die edge, and the lane's views of run r15 asked about 100 ps of hold at SS at every vault
+# input, so repair would have strung thousands of buffers in the edge strip. The lane now pads
+# its vault inputs for a budget that counts from its vclk pin (run r26), and its views of run r28
+# ask at most -51.9 ps of hold at SS and -5.6 ps at FF at any of its 137 vault inputs, so the top
+# repairs them like any other input. No level leaves a path out of repair now.
 proc flow_hold_exceptions {} {
-  global level
-  if {$level eq "elver_dre"} {
-    set_false_path -hold -from [get_ports vault*]
-  }
 }
 
 # Repair hold with 10 ps in hand, at the lane in two passes

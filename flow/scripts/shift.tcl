@@ -6,16 +6,16 @@ read_db [file join $build_dir $::env(SHIFT_SOURCE).odb]
 read_kit_corners {SS FF}
 set ::clock_tree_built 1
 
-# Open the lane's clock gates to the scan clock before the constraints are read
+# Open the clock gates to the scan clock before the constraints are read
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, so with scan_en held the gated
 # registers (the tracker entries) were untimed here and left out of the mean clock arrival, while
 # sign-off times them through the gates. A chain head such as scan_in[0] then kept a hold miss of
 # 67 ps at SS. The gates' SE pins are held at 0 instead, which the port's constant then contradicts
-# (STA-1521), and the scan flops still take scan_en at 1. The top has not yet been run this way.
-if {$level eq "vault_lane"} {
-  set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
-  suppress_message STA 1521
-}
+# (STA-1521), and the scan flops still take scan_en at 1. The top's ingress FIFOs have 64 such
+# gates: with them held, the top's own shift timing read +18.4 ps of hold at SS where sign-off read
+# -21.8 ps behind them (run r27), so both levels open them.
+set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
+suppress_message STA 1521
 read_sdc_strict $::env(SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -32,10 +32,8 @@ estimate_parasitics -placement
 # after the core registers, so ports at both edges can miss hold against budgets that count from
 # the mean arrival.
 write_slack_summary [file join $report_dir 5_shift_hold_before_SS.txt] min SS
-if {$level eq "vault_lane"} {
-  # Leave the gates' enables out of repair, since the gates are held open in shift
-  set_false_path -hold -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"]
-}
+# Leave the gates' enables out of repair, since the gates are held open in shift
+set_false_path -hold -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"]
 repair_hold
 
 # Legalize and check
