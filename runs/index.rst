@@ -1,5 +1,5 @@
 Elver-DRE runs
-=======
+==============
 Each row is a run that decided something. The commit is the one whose files the run read; a run on files
 between two commits names the nearer one and says so in its record. Each run has a record of the same
 number in this folder. ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
@@ -269,7 +269,6 @@ um2 of placed standard cells. A dash means the stage that gives the figure was n
      - 0 at the route after the change
      - 153 router markers after four passes
      - 13,981 um2 of top cells, 98,511 cells; hold buffers 10.86%
-=======
    * - r26
      - 5b2d37e
      - vault_lane, floorplan to global route from r15's netlist on two threads, in a build folder of its own
@@ -290,3 +289,13 @@ um2 of placed standard cells. A dash means the stage that gives the figure was n
      - 0 (no new global route; the first route's guides)
      - 142 router markers after four passes
      - 13,981 um2 of top cells, 98,511 cells; hold buffers 10.86%
+   * - r28 (lane)
+     - b257e15 (lane files as 701ef0f)
+     - vault_lane, ``make -f flow.mk run-lane-route run-lane-final run-lane-gds run-lane-views`` from r26's global route in a second checkout, then ``signoff run`` whole in the main checkout
+     - GDS, views and whole sign-off run
+     - -20.1 (vclk at SS, sign-off; 6 vault inputs)
+     - -60.9
+     - +2.7 FF (func); -9.2 SS in shift on one chain head
+     - 0
+     - 0 router markers after seven passes; DRC, LVS and IR drop pass
+     - 6,894.5 um2, 47,449 cells; hold buffers 9.35%

@@ -1,5 +1,5 @@
 Top with buffered long wires, clock wires estimated on M3, and a hold change after routing
-========================================================================================
+==========================================================================================
 
 This run repeats the top with ``make -f flow.mk top-gds`` from its clock-tree stage, on the lane
 and the placement of run r18. It changes four things that run r18's global route showed.

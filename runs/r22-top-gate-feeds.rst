@@ -1,5 +1,5 @@
 Top gate roots on buffered feeds, far leaf registers regrouped, setup margin at the global route
-===============================================================================================
+================================================================================================
 
 This run repeats the top from run r20's placement with ``make -f flow.mk top-gds`` at commit
 aa46f57, on the lane of run r15, with eight threads (fourteen in the detailed route, as pinned). It

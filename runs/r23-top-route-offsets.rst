@@ -1,5 +1,5 @@
 Top groups balanced on global-route offsets, to GDS and a whole sign-off run
-===========================================================================
+============================================================================
 
 This run repeats the top from run r20's placement on the files of commit 6418e9d (commit aa46f57
 and the balance on route offsets in ``flow/elver_dre/cts_groups.tcl``), on the lane of run r15. It

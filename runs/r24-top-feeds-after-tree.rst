@@ -1,5 +1,5 @@
 Top gate-root feeds laid out after the tree builder, judged at the global route
-==============================================================================
+===============================================================================
 
 A scratch run on commit 6418e9d with one change to ``flow/elver_dre/cts.tcl`` that has not landed.
 It started from run r20's placement in a checkout and build folder of its own and ran the clock-tree,

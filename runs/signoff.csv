@@ -15,16 +15,16 @@ elver_dre,synth_cells,71971
 elver_dre,timed_endpoints,71368
 elver_dre,wire_length_um,1.08224e+06
 vault_lane,bench_relayout_cycles,537
-vault_lane,cell_area_um2,6874.78
+vault_lane,cell_area_um2,6894.49
 vault_lane,core_area_um2,14357.2
 vault_lane,die_area_um2,14902.4
-vault_lane,excepted_endpoints,916
+vault_lane,excepted_endpoints,9372
 vault_lane,exceptions,19
-vault_lane,hold_slack_ns,-0.067224
+vault_lane,hold_slack_ns,-0.009157
 vault_lane,max_delays_ns,2.25
 vault_lane,period_ns,1
-vault_lane,power_mw,56.6236
-vault_lane,setup_slack_ns,0.124226
+vault_lane,power_mw,57.052
+vault_lane,setup_slack_ns,-0.02012
 vault_lane,synth_cells,37148
 vault_lane,timed_endpoints,38128
-vault_lane,wire_length_um,264352
+vault_lane,wire_length_um,261390
