@@ -294,47 +294,6 @@ $pclk_scan_pin connect $apb_gate_net
 puts [format "APB scan clock from the trunk tap at x %.1f, %.1f um from the pclk multiplexer %s" \
   $nearest_x $best_tap [$pclk_mux getName]]
 
-# Clock gates at the centre of their registers before the gate roots are placed
-# The tree builder moves each clock gate to the centre of its output net's bounding box before it
-# builds that net's tree. Run r23's tree built each gate root's tree after that move; with the
-# port buffers of run r28 it built gate root 4's tree first, at the gates' placed centre
-# (383.3, 154.6), then moved the eight gates of ingress FIFO 3 to about (469, 145), and the tree's
-# last two nets ran 86 um to them: on the global route that group came 349.5 ps later than its
-# placement estimate and set every other group's target (scratch run on run r15's lane views).
-# Each gate now stands at the centre of its registers' bounding box before the gate roots are
-# placed at the gates' centre, so that the builder has nothing left to move.
-set gate_moves {}
-foreach iterm $gates {
-  set gate [$iterm getInst]
-  set gated [[$gate findITerm GCLK] getNet]
-  if {$gated eq "NULL"} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  foreach sink [$gated getITerms] {
-    if {![$sink isInputSignal]} {
-      continue
-    }
-    lassign [centre [$sink getInst]] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  if {[llength $xs] == 0} {
-    continue
-  }
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
-  lassign [centre $gate] x0 y0
-  set master [$gate getMaster]
-  $gate setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu - [$master getHeight] / 2)}]
-  lappend gate_moves [expr {abs($x - $x0) + abs($y - $y0)}]
-}
-if {[llength $gate_moves] > 0} {
-  puts [format "Clock gates to their registers' centres: %d gates, moved up to %.1f um" \
-    [llength $gate_moves] [tcl::mathfunc::max {*}$gate_moves]]
-}
-
 # Clock gates from the trunk's root, one buffered feed for each ingress FIFO's gates
 # A gate and the leaf tree behind it take about 310 ps at SS, against some 150 ps for an ungated
 # leaf tree, so the gates take the clock from the root in the spine's middle, where it arrives
@@ -406,6 +365,98 @@ foreach net [concat $leaf_nets $gate_root_nets $gated_nets [list $pclk_net]] {
 }
 clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer -sink_clustering_enable \
   -dont_use_dummy_load -clk_nets [join $clock_nets " "]
+
+# Gate-root trees follow the clock gates that the tree builder moved
+# The tree builder moves each clock gate to the centre of its output net's bounding box. Run r23's
+# tree builder also took gate root 4 along to its gates; with the port buffers of run r28 it built
+# that root's tree at the gates' placed centre (383.3, 154.6) and then moved the eight gates of
+# ingress FIFO 3 to about (469, 145), and the tree's last nets ran 86 um to them: on the global
+# route that group came 349.5 ps later than its placement estimate and set every other group's
+# target (scratch run on run r15's lane views). Moving the gates to their registers' centres
+# before the tree builder instead stacked sixteen gates of FIFOs 2 and 3 with their roots on one
+# spot, and the measuring global route stopped with congestion (GRT-0116, first attempt of run
+# r28). So, once the trees stand, each gate root whose gates now lie over 20 um from it moves to
+# their centre with the buffers of its tree, and its feed from the trunk's root is laid again
+# towards it with a repeater every gate_step um.
+set root_moves 0
+set cluster_index 0
+dict for {module members} $clusters {
+  set root_inst [$block findInst clk_gate_root_$cluster_index]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $members {
+    lassign [centre [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set gate_x [expr {$sum_x / [llength $members]}]
+  set gate_y [expr {$sum_y / [llength $members]}]
+  lassign [centre $root_inst] root_inst_x root_inst_y
+  set dx [expr {$gate_x - $root_inst_x}]
+  set dy [expr {$gate_y - $root_inst_y}]
+  if {abs($dx) + abs($dy) > 20.0} {
+    # The root and every buffer between it and its gates
+    set movers [list $root_inst]
+    set pending [list [[$root_inst findITerm Y] getNet]]
+    while {[llength $pending] > 0} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach sink [$net getITerms] {
+        if {![$sink isInputSignal]} {
+          continue
+        }
+        set inst [$sink getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          lappend movers $inst
+          lappend pending [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    foreach inst $movers {
+      set location [$inst getLocation]
+      $inst setLocation [expr {[lindex $location 0] + round($dx * $dbu)}] [expr {[lindex $location 1] + round($dy * $dbu)}]
+    }
+    # The feed again, from its first buffer beside the trunk's root
+    set first_feed [$block findInst clk_gate_feed_${cluster_index}_0]
+    set feed_net [[$first_feed findITerm Y] getNet]
+    set root_input [$root_inst findITerm A]
+    set old_feeds {}
+    set net $feed_net
+    while {1} {
+      set next ""
+      foreach sink [$net getITerms] {
+        if {[$sink isInputSignal] && [string match clk_gate_feed_${cluster_index}_* [[$sink getInst] getName]]} {
+          set next [$sink getInst]
+        }
+      }
+      if {$next eq ""} {
+        break
+      }
+      lappend old_feeds $next
+      set net [[$next findITerm Y] getNet]
+    }
+    $root_input disconnect
+    foreach inst $old_feeds {
+      set output [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+    lassign [centre $first_feed] x0 y0
+    set length [expr {abs($gate_x - $x0) + abs($gate_y - $y0)}]
+    set steps [expr {max(1, int(ceil($length / $gate_step)))}]
+    set net $feed_net
+    for {set step 1} {$step < $steps} {incr step} {
+      set net [place_buffer $trunk_master clk_gate_refeed_${cluster_index}_$step \
+        [expr {$x0 + ($gate_x - $x0) * $step / double($steps)}] [expr {$y0 + ($gate_y - $y0) * $step / double($steps)}] $net]
+    }
+    $root_input connect $net
+    puts [format "Gate root %d moved %.1f um to its gates at (%.1f, %.1f) with %d tree buffers; feed laid again with %d repeaters over %.1f um" \
+      $cluster_index [expr {abs($dx) + abs($dy)}] $gate_x $gate_y [expr {[llength $movers] - 1}] [expr {$steps - 1}] $length]
+    incr root_moves
+  }
+  incr cluster_index
+}
+puts "Gate roots moved to their gates: $root_moves"
 
 # Registers far from their leaf buffer
 # The tree builder shares a tree's sinks out among its leaves by count, not by distance, so that
