@@ -230,7 +230,13 @@ set placed_means [group_means]
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
-global_route -congestion_iterations 50
+# The measuring route may end with overflow: it only measures the tree's wires, and the
+# global-route stage judges congestion. On the lane views of run r28 it stopped here twice with
+# GRT-0116, so its congestion report is kept for a look.
+set report_dir [file join $build_dir reports]
+file mkdir $report_dir
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file [file join $report_dir 5_cts_congestion.rpt]
 estimate_parasitics -global_routing
 set routed_means [group_means]
 estimate_parasitics -placement
