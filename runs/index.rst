@@ -299,3 +299,13 @@ um2 of placed standard cells. A dash means the stage that gives the figure was n
      - 0
      - 0 router markers after seven passes; DRC, LVS and IR drop pass
      - 6,894.5 um2, 47,449 cells; hold buffers 9.35%
+   * - r28 (top)
+     - 59b5364, 76aba2d, bdd2108
+     - elver_dre, ``make -f flow.mk top-gds top-route-image`` from the floorplan on the lane of r28, in the main checkout
+     - clock tree, not finished: the measuring route stopped twice with overflow, and let through it put the groups 67 to 750 ps late
+     - +3.1 (top clk_core at placement, SS)
+     - 0
+     - ``-``
+     - 0 at placement; 6 gcells in the clock-tree stage's route
+     - ``-``
+     - placement with 3,212 port buffers

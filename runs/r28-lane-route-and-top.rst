@@ -106,5 +106,60 @@ The project's checks on the lane
   (sign-off's mean arrival is 8 ps earlier than the script's).
 
 Still open at the lane: the six vault inputs' setup, the chain head's shift hold, the unbuffered
-scan_out[5] and the hold-buffer share. A change after routing at the lane would serve the first
-three; it was not tried here, since the top of this run is built on these views.
+scan_out[5] and the hold-buffer share. The vault inputs are padded beyond what their hold budget
+asks: timed on the final database with its SPEF (a scratch session), the path from
+vault_rd_rsp_data[88] keeps +81.3 ps of hold at FF and +136.7 ps at TT against the budget from the
+vclk pin, so a change after routing that takes some of its twelve hold cells out would give back
+the setup it misses. That change, and a buffer on scan_out[5], were not tried here, since the top
+of this run is built on these views.
+
+The top on this lane
+--------------------
+
+The top was to be rebuilt from its floorplan on these views in the main checkout (``make -f
+flow.mk top-gds top-route-image``), with four changes to its flow (commit 59b5364): a buffer in
+front of every output port as well as every input (sign-off had counted 2,922 of the 3,280 ports
+without one in run r27), the pclk multiplexer's test input fed from the nearest trunk tap through
+repeaters and an AND2 with test_mode (so that in shift the APB registers are clocked with the core
+registers: scan_clk's port-register skew was 545.6 ps in run r27), the shift stage holding every
+clock gate's SE at 0 at the top as at the lane, and the vault inputs back in the top's hold repair
+(the lane's views now ask at most -51.9 ps of hold at SS at any of its 137 vault inputs, against
+about +100 ps in run r15's). It did not get past the clock-tree stage.
+
+A scratch run on run r15's lane views (the first three changes, in a checkout of its own, stopped
+by hand after the tree stage's measuring route) had shown one fault of the tree: the tree builder
+moved the eight clock gates of ingress FIFO 3 about 86 um from where their gate root's tree had
+been built, and that group measured 349.5 ps later on the global route than on placement
+(503.8 against 853.3 ps at SS), which would have set every other group's target there.
+
+.. code-block:: text
+
+   placement (run r28, 630 s)   1,458 input and 1,754 output buffers; setup +3.1 ps at SS
+   global route of the placement alone (scratch session, the tree stage's layer reserves):
+                                0 overflow on every layer, 19.0% of the resources, 1,220,625 um
+
+   clock-tree stage
+   attempt 1 (59b5364)   clock gates moved to their registers' centres before the tree builder
+                         (up to 110.6 um); the measuring route stopped with GRT-0116
+   attempt 2 (76aba2d)   that move left out; gate roots follow gates that the builder moved (none
+                         needed it); the measuring route stopped with GRT-0116 again
+   attempt 3 (bdd2108)   the measuring route let through with overflow: 6 gcells at the spine's
+                         edges by the lanes (x 389 to 402 um, y 98 and 159 um); the groups came
+                         67 to 203 ps later than their placement estimates, gate root 0 750.1 ps
+                         later (492.4 against 1,242.5 ps), and the balance aimed at 1,299.5 ps;
+                         stopped by hand
+
+Run r23's tree had come within -20.2 to +46.1 ps of its estimates on the same trunk, and the scratch
+run's within -30.4 to +34.2 ps apart from FIFO 3. The placement of this run routes without overflow,
+so the overflow and the late groups come with the tree stage's own cells; which of them, and why
+on these lane views and not on run r15's, was not found in this session. The top's landed figures
+therefore stay those of run r27, on the lane of run r15, and the top's pending rows keep them.
+
+Not done
+--------
+
+* The top on this lane: the clock-tree stage's route offsets above want a look at the tree's
+  routed wires (the stage's database with the measuring route) before the next attempt.
+* The lane's change after routing for the vault inputs' surplus pads and scan_out[5].
+* The pending row of the top's levels check still names the lane of run r15, since the top's
+  sign-off run of run r27 read that lane.

@@ -373,11 +373,10 @@ clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer -sink_cluster
 # ingress FIFO 3 to about (469, 145), and the tree's last nets ran 86 um to them: on the global
 # route that group came 349.5 ps later than its placement estimate and set every other group's
 # target (scratch run on run r15's lane views). Moving the gates to their registers' centres
-# before the tree builder instead stacked sixteen gates of FIFOs 2 and 3 with their roots on one
-# spot, and the measuring global route stopped with congestion (GRT-0116, first attempt of run
-# r28). So, once the trees stand, each gate root whose gates now lie over 20 um from it moves to
+# before the tree builder was tried first (up to 110.6 um, in run r28's first attempt) and left out
+# again. So, once the trees stand, each gate root whose gates now lie over 20 um from it moves to
 # their centre with the buffers of its tree, and its feed from the trunk's root is laid again
-# towards it with a repeater every gate_step um.
+# towards it with a repeater every gate_step um. On run r28's placement no gate root needed it.
 set root_moves 0
 set cluster_index 0
 dict for {module members} $clusters {

@@ -231,8 +231,10 @@ set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 # The measuring route may end with overflow: it only measures the tree's wires, and the
-# global-route stage judges congestion. On the lane views of run r28 it stopped here twice with
-# GRT-0116, so its congestion report is kept for a look.
+# global-route stage judges congestion. On run r28's placement it stopped here twice with
+# GRT-0116; let through, it left overflow on a few gcells at the spine's edges by the lanes
+# (x 389 to 402 um, y 98 and 159 um; reports/5_cts_congestion.rpt) and every group 67 to 203 ps later than
+# its placement estimate, gate root 0 750 ps later (run r28, not yet understood).
 set report_dir [file join $build_dir reports]
 file mkdir $report_dir
 global_route -congestion_iterations 50 -allow_congestion -verbose \

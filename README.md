@@ -11,9 +11,9 @@ and eight copies of the hardened partition `vault_lane` (`u_lane0` to `u_lane7`)
 with its own 800 MHz clock. The specification is `doc/specification.rst`, the ports and registers are
 in `doc/interface.rst`, and integration notes are in `doc/integration.rst`.
 
-![Routed vault lane: vault band on top, FIFO register files in the middle row, staging register files in the core band at the lower right](doc/images/vault_lane_route.png)
+![Routed vault lane of run r28: the six register files stand upright in facing pairs, two at the west end and four at the east end, among the standard cells](doc/images/vault_lane_route.png)
 
-The picture is the routed lane of run r15, drawn by `flow/scripts/image.tcl` and
+The picture is the routed lane of run r28, drawn by `flow/scripts/image.tcl` and
 `flow/scripts/layout_image.py` (`make lane-route-image`). `doc/images/elver_dre_route.png` is the
 routed top of run r27 (`make -f flow.mk top-route-image`), `doc/images/elver_dre_place.png` the
 placed top of run r09 and `doc/images/vault_lane_place.png` the placed lane. All are generated files,
@@ -22,28 +22,28 @@ copied from `build/<level>/reports/`.
 ## Status
 
 The design is **not signed off**. The RTL is frozen (see below), and the testbench covers every line
-and branch of both levels. The lane goes through the whole flow to GDS and hand-off views, and
-`signoff run` ran whole on its routed GDS (run r15; rebuilt by `make` in run r17 with the same
-figures): 21 checks pass, and routing, LVS, DRC, IR drop, slack and electrical stay open with their
-figures in `signoff/pending`. The top has its own clock trunk (runs r16 to r19): an H-tree of placed
-SLVT buffers from the clock multiplexer to eight taps along the spine, leaf trees below the taps and
-behind the clock gates, groups balanced by measured delay buffers, and the lanes' clock pins
-balanced to the top's edge registers. Run r20 takes the top through placement at a density of
-0.55, a tree on each clock-gate root, setup repair between two global routes (the second from
-scratch in a new session, since the incremental router failed on the top three times), detailed
-routing, GDS and a whole sign-off run. Runs r22 and r23 feed each FIFO's clock-gate root through
-repeaters, give the registers that the tree builder had left far from their leaf buffers leaves of
-their own, and balance the groups on the offsets that a global route of the tree gives them. Runs
-r25 and r27 add the change after routing on run r23's route: slew, setup and hold repair on the
-extracted wires, then the whole design routed again, from scratch in run r25 and on the first
-route's guides in run r27 (GDS and a whole sign-off run each). Extracted, run r27 meets setup at
-every corner (+6.3 ps at SS; -19.4 ps in run r23), misses clk_core hold on 6 to 7 endpoints by up to
-38.5 ps (2,972 endpoints and 66.4 ps in run r23) and the vault inputs' hold by 108.9 ps at SS, and
-clk_core reaches 667.2 ps through the lanes (595 allowed) with 114.4 ps of skew. Every miss stands
-in `signoff/pending`. The lane flow in this tree carries the changes of run r26 (register files
-upright, a denser lane grid, port buffers, shift timing through the clock gates and the vault
-inputs' hold budget), judged at global route only; the lane's routed figures and the top's runs
-read the lane of run r15.
+and branch of both levels. The lane goes through the whole flow to GDS and hand-off views. In run
+r28 its register files stand upright in facing pairs under a denser grid (the study of run r26), it
+routes to zero markers in seven passes, and `signoff run` ran whole on its GDS: 21 checks pass,
+routing, LVS, DRC and IR drop among them, while slack (six vault inputs' setup at -20.1 ps at SS, one
+chain head's shift hold at -9.2 ps) and electrical (scan_out[5] without a buffer) stay open.
+
+The top has its own clock trunk (runs r16 to r19): an H-tree of placed SLVT buffers from the clock
+multiplexer to eight taps along the spine, leaf trees below the taps and behind the clock gates,
+groups balanced by measured delay buffers, and the lanes' clock pins balanced to the top's edge
+registers. Runs r20 to r23 took it to GDS with a tree on each clock-gate root, setup repair between
+two global routes and groups balanced on their global-route offsets; runs r25 and r27 added the
+change after routing on run r23's route (slew, setup and hold repair on the extracted wires, then
+the design routed again on the first route's guides). **The top's landed figures are those of run
+r27, built on the lane of run r15**: setup met at every corner (+6.3 ps at SS), clk_core hold missed
+on 6 to 7 endpoints by up to 38.5 ps, the vault inputs' hold by 108.9 ps at SS, and clk_core reaching
+667.2 ps through the lanes (595 allowed) with 114.4 ps of skew. Run r28 rebuilds the top on the lane
+of run r28, with a buffer on every port, the APB registers' scan clock taken from the trunk, the
+shift stage timing through the clock gates and the vault inputs back in hold repair. It stopped in the clock-tree stage: its placement routes without
+overflow, but the stage's measuring route left overflow on six gcells by the lanes and put every
+group 67 to 203 ps (one 750 ps) later than its placement estimate, and the cause was not found in
+this session (record `runs/r28-lane-route-and-top.rst`).
+Every miss stands in `signoff/pending`.
 Figures come from the runs in
 `runs/index.rst`, each at the commit named there.
 
@@ -53,24 +53,24 @@ Figures come from the runs in
 | read-port idle cycles between jobs | 0 | 0 | r13, `+test=backtoback` |
 | coverage from the bench, lines / branches | 90% | 100% / 100% at both levels | r13 |
 | mutants caught, all / control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (the 20th proved equivalent) | r13 |
-| lane cells | about 22,000 (ceiling 44,000) | 37,148 synthesized, 45,524 routed | r15 |
+| lane cells | about 22,000 (ceiling 44,000) | 37,148 synthesized, 47,449 routed | r28 |
 | top cells | about 17,000 (ceiling 51,000) | 66,739 by the sign-off run (buffers and ties aside), 98,511 routed, over the ceiling | r27 |
 | SRAM macros | 49 | 49 (six per lane, one at the top) | r15 |
-| lane setup at SS, clk_core / vclk | 0 ps or better | +124.2 / +144.2 ps, extracted | r15 |
+| lane setup at SS, clk_core / vclk | 0 ps or better | +104.4 / -1.3 ps by the final stage; the sign-off run reads -20.1 ps on 6 vault read-response inputs, whose hold pads are longer than their budget asks (+81.3 ps of hold left at FF) | r28 |
 | top setup / hold, extracted | 0 ps or better | clk_core setup +6.3 ps at SS and met at TT and FF, hold -21.8 / -34.6 / -38.5 ps at SS / TT / FF on 6 / 6 / 7 endpoints; vault clocks meet setup and miss hold by 108.9 / 79.6 / 63.9 ps at their inputs (137 endpoints each); pclk met | r27 |
 | clk_core through the hierarchy, extracted | 595 ps, skew 100 ps | 667.2 ps and 114.4 ps at SS (`make clocks-final`) | r27 |
-| lane hold, func, SS / TT / FF | 0 ps or better | +21.2 / +8.6 / +2.1 ps | r15 |
-| lane hold, shift, SS | 0 ps or better | +23.5 ps by `make hold-summary`, -67.2 ps by the sign-off run (two scan inputs) | r15 |
-| lane insertion / skew, clk_core and vclk | 350 / 80 ps | 221 / 43 and 277 / 45 ps at SS | r15 |
+| lane hold, func, SS / TT / FF | 0 ps or better | +24.0 / +9.6 / +2.7 ps | r28 |
+| lane hold, shift, SS / TT / FF | 0 ps or better | -9.2 / -5.8 / -6.2 ps by the sign-off run on one chain head (scan_in[3]); -1.21 / +0.27 / -1.23 ps by the hold summary | r28 |
+| lane insertion / skew, clk_core and vclk | 350 / 80 ps | 225 / 47 and 298 / 65 ps at SS, extracted | r28 |
 | top clk_core groups after balance, SS | 495 to 595 ps | 624 to 635 ps on M3 estimates corrected by each group's global-route offset | r23 |
 | lane boundary balance at SS | within 10 ps | within 12 ps on placement estimates (-11.1 to +2.5 ps, r23); -15.8 to +24.7 ps extracted (`make clocks-final`, r27) | r23, r27 |
-| hold-fix buffers | under 8% (lane), 10% (top) | 8.71% lane (r15); 10.86% top, 20,821 buffers, over (r27; 7.67% before the change after routing, r23) | r15, r27 |
-| SLVT share | at most 28% | 14.2% of the lane's cells (r15), 13.2% of the top's (r27) | r15, r27 |
-| static IR drop, lane | 0.5% | 0.54% VDD, 11.1% VSS | r15 |
-| router and DRC markers | 0 | lane: 4,472 router markers, 18 DRC markers in the sampled windows, 48 shorts (r15); top: 142 router markers after the detailed route, 119 rule markers and 16 shorts by the sign-off run (r27) | r15, r27 |
-| scan shift | every chain | the lane's 8 chains (r15) and the top's 68 chains, longest 5,341 flops, 5,405 cycles (r27), on the final netlists | r15, r27 |
+| hold-fix buffers | under 8% (lane), 10% (top) | 9.35% lane, 10,031 buffers, over (r28); 10.86% top, 20,821 buffers, over (r27; 7.67% before the change after routing, r23) | r28, r27 |
+| SLVT share | at most 28% | 13.7% of the lane's cells (r28), 13.2% of the top's (r27) | r28, r27 |
+| static IR drop, lane | 0.5% | 0.43% VDD, 0.39% VSS (sign-off run) | r28 |
+| router and DRC markers | 0 | lane: 0 router markers after seven passes, DRC and LVS clean in the sign-off run (r28); top: 142 router markers after the detailed route, 119 rule markers and 16 shorts by the sign-off run (r27) | r28, r27 |
+| scan shift | every chain | the lane's 8 chains, longest 1,238 flops (r28), and the top's 68 chains, longest 5,341 flops, 5,405 cycles (r27), on the final netlists | r28, r27 |
 | four-state control outputs after reset | none unknown | 30 of 30 (top) and 14 of 14 (lane), RTL and synthesized | CI of r15, `make four-state` |
-| CI on a clean clone | about 20 min | 24 min on a fresh clone of 8483078 (`.ci/run`, empty home, "ci: 7 passed, 0 failed"), beside a detailed route; later commits change the README only | r27 |
+| CI on a clean clone | about 20 min | 19 min 52 s on a fresh clone of 3a5d1b8 (`.ci/run`, empty home, "ci: 7 passed, 0 failed"); the later commits change the top's clock-tree stage, which CI does not run, the records and this file | r28 |
 
 ### RTL freeze
 
@@ -90,7 +90,9 @@ The specification and review table, the region-lock models (`make model`), the f
 levels, the testbench with its reference model (12 runs, all passing, 100% of lines and branches at
 both levels), the mutants (30 of 30 and 19 of 20 caught, the 20th proved equivalent in `formal/`),
 the func and shift constraints, scan chains stitched by placement with their shift simulation, the
-four-state simulation of the control outputs, and the lane flow through routing, GDS and views.
+four-state simulation of the control outputs, and the lane flow through routing, GDS and views; in
+the lane's sign-off run of run r28, 21 checks pass, and every item of routing, LVS, DRC and IR drop
+passes (those four stood on pending rows that had nothing left under them, which went).
 At the top, the sign-off run of run r27 passes gate-level simulation (24 of 24 runs on the
 synthesized and final netlists, from random starts and all ones), structure, crossings,
 equivalence, placement, grid, power, parasitics, corners, macros, constraints and mutants.
@@ -99,6 +101,11 @@ equivalence, placement, grid, power, parasitics, corners, macros, constraints an
 
 Each item that the sign-off command judges stands in `signoff/pending` with its figure.
 
+* The top on the lane of run r28 (run r28): the clock-tree stage's measuring route leaves overflow on
+  six gcells at the spine's edges and every group 67 to 203 ps late against its placement estimate
+  (gate root 0 750 ps), where run r23's tree came within -20 to +46 ps; the placement itself routes
+  without overflow. Until that is found, the top's figures below are those of run r27, on the lane
+  of run r15.
 * The top's hold: clk_core -21.8 / -34.6 / -38.5 ps at SS / TT / FF on 6 / 6 / 7 endpoints (run
   r27), from -66.4 / -64.3 / -62.6 ps on up to 2,972 in run r23. The change after routing
   (`flow/elver_dre/eco.tcl`) repairs setup and hold on the extracted route, then routes the whole
@@ -123,22 +130,18 @@ Each item that the sign-off command judges stands in `signoff/pending` with its 
   slew up to 0.37 ns at 155 pins and 2,922 ports without a buffer, and the lane's open run (levels).
 * The top's size: 71,859 synthesized cells against the ceiling of 51,000; the crossbar's ingress
   FIFOs, launch registers and 8:1 multiplexers are most of it.
-* The lane's routing: 4,472 router markers, 48 shorts and 18 DRC markers, mostly at the register
-  files' M4 pin rows (run r15). Laid on their side, the files' pins line up on one M4 track and
-  each via from M5 is patched into the next pin. Upright, a cut-out of the six files with their
-  cells routes clean in four passes (run r26), but the whole lane has not been routed since. The
-  staging register files are routed on a run-time abstract with their supply bars trimmed (run
-  r12, and the specification's floorplan notes).
-* The lane's static IR drop on VSS (11.1%), its hold-buffer share (8.71%), shift hold at two scan
-  inputs and 153 core-edge outputs in the sign-off run, and 9 scan inputs without a buffer (run
-  r15). Run r26 changed the grid, the port buffers, the shift session and the vault inputs' hold
-  budget, and judged them at global route only; its hold-buffer share is 9.26%.
+* The lane (run r28): setup at SS misses by 20.1 ps on six vault read-response inputs, whose pads
+  (twelve hold cells, 563 ps at SS) are longer than their hold budget asks (+81.3 ps of hold left at
+  FF on the final database); one chain head (scan_in[3]) misses shift hold by 9.2 ps at SS, its
+  budget counting from the scan clock's mean arrival while its register is clocked through the
+  vault multiplexer 86 ps later; scan_out[5] has no buffer; hold buffers are 9.35% of the cell area
+  (8% allowed). A change after routing at the lane, taking surplus pad cells out, would serve the
+  first; it was not tried, since the top of run r28 is built on these views.
 * The vault inputs' hold at the top: -108.9 / -79.6 / -63.9 ps at SS / TT / FF on 137 endpoints
-  of each vault clock (runs r20, r23, r25 and r27); their budget counts from the vault clock at the die
-  edge, and the lanes clock their vault registers about 300 ps later (see the integration notes).
-  The lane's view asks 126 ps of hold at SS on these pins, so the lane itself has to pad them.
-  Since run r26 the lane's constraints give these inputs a second hold budget from its vault clock
-  pin, and its view at global route asks -47.9 ps at SS; the top has not been run on such a lane.
+  of each vault clock in the landed top (run r27, on the lane of run r15), whose view asked about
+  100 ps of hold at SS on these pins. The lane of run r28 pads them for a budget that counts from its
+  vclk pin, and its views ask at most -51.9 ps at SS (-5.6 ps at FF), so the top of run r28 repairs
+  them like any other input; that top has not reached sign-off.
 * Hold buffers at the top: 10.86% of the top's cell area (10% allowed, runs r25 and r27). The balance
   stage inserted 12,682, the shift stage 1,493 and the change after routing 6,646, most of them on
   scan inputs of registers in other clock groups. Since the groups are balanced
