@@ -149,6 +149,13 @@ been built, and that group measured 349.5 ps later on the global route than on p
                          later (492.4 against 1,242.5 ps), and the balance aimed at 1,299.5 ps;
                          stopped by hand
 
+A scratch session then repeated the stage up to its measuring route on a copy of this run's
+placement (commit aad4d2e): after 50 extra iterations the route ended with 35 overflowing edges
+(M4 15, M6 9, M2 5, M3 5, M7 1) and 23.6% of the resources, against 19.0% for the placement alone,
+with the demand on M3 up from 401,839 to 607,562 and on M2 from 404,206 to 506,702. Its report of
+the late groups' clock paths did not run (a pin name escaped twice), and the measuring route is not
+kept in the database, so the paths were not read.
+
 Run r23's tree had come within -20.2 to +46.1 ps of its estimates on the same trunk, and the scratch
 run's within -30.4 to +34.2 ps apart from FIFO 3. The placement of this run routes without overflow,
 so the overflow and the late groups come with the tree stage's own cells; which of them, and why
