@@ -155,7 +155,8 @@ Each item that the sign-off command judges stands in `signoff/pending` with its 
   delay-buffer insertion; the walk in `cts_groups.tcl` through the buffers to the gated registers
   (`gated_registers_below`, run r20) repeats the walk of `registers_below`, and so does the walk in
   `cts.tcl` that finds registers far from their leaf buffer (run r22), whose centroid loop also
-  repeats the one for the clock-gate clusters. The top's placement
+  repeats the one for the clock-gate clusters; the step that moves a gate root after its gates
+  (run r28) repeats that centroid loop and the buffer walk once more. The top's placement
   (`flow/elver_dre/place.tcl`) replaces the shared stage's `global_placement` call by renaming the
   command, so as not to change the lane's stage. The top's change after routing (`flow/elver_dre/eco.tcl`) repeats the
   routing stages' set-up lines, layer reserves and filler list, and `cts_groups.tcl` repeats the
