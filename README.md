@@ -70,7 +70,7 @@ Figures come from the runs in
 | router and DRC markers | 0 | lane: 0 router markers after seven passes, DRC and LVS clean in the sign-off run (r28); top: 142 router markers after the detailed route, 119 rule markers and 16 shorts by the sign-off run (r27) | r28, r27 |
 | scan shift | every chain | the lane's 8 chains, longest 1,238 flops (r28), and the top's 68 chains, longest 5,341 flops, 5,405 cycles (r27), on the final netlists | r28, r27 |
 | four-state control outputs after reset | none unknown | 30 of 30 (top) and 14 of 14 (lane), RTL and synthesized | CI of r15, `make four-state` |
-| CI on a clean clone | about 20 min | 19 min 36 s on a fresh clone of aad4d2e (`.ci/run`, empty home, "ci: 7 passed, 0 failed"); 19 min 52 s on 3a5d1b8; the later commit changes a record and this file only | r28 |
+| CI on a clean clone | about 20 min | 19 min 4 s on a fresh clone of 6e007e8 (`.ci/run`, empty home, "ci: 7 passed, 0 failed"); 19 min 36 s on aad4d2e; the later commit changes this file only | r28 |
 
 ### RTL freeze
 
