@@ -227,14 +227,20 @@ source [file join $flow_dir scripts lane_taps.tcl]
 # difference that the route made. The delay buffers stand beside each group's root pin, on short
 # nets, where the placement estimate holds.
 set placed_means [group_means]
-set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+# Reserves: a tenth of M4 to M7 (the global-route stage's, flow/elver_dre/grt.tcl)
+# With a quarter of M4 to M7 held back, as on the lane, the spine's horizontal layers ran short
+# once the tree stood: on run r28's placement this route overflowed at the lanes' corners by the
+# spine, ran up to 50 extra iterations (13 to 40 minutes), pushed M3 demand from 401,839 to
+# 607,562 and came out with every group 67 to 750 ps later than its placement estimate, gate
+# roots 0 and 4 by the central channel the latest (run r28; run r29's first attempt, with the
+# channels empty, still +69 to +545 ps after 39 iterations). The same database routed with a tenth
+# held back on M4 to M7 took 84 s without overflow, and its groups came -18 to +68 ps from their
+# estimates (run r29's scratch sessions; with M2 and M3 at 0.35 and 0.25 as well, -37 to +3 ps).
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.10
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 # The measuring route may end with overflow: it only measures the tree's wires, and the
-# global-route stage judges congestion. On run r28's placement it stopped here twice with
-# GRT-0116; let through, it left overflow on a few gcells at the spine's edges by the lanes
-# (x 389 to 402 um, y 98 and 159 um; reports/5_cts_congestion.rpt) and every group 67 to 203 ps later than
-# its placement estimate, gate root 0 750 ps later (run r28, not yet understood).
+# global-route stage judges congestion.
 set report_dir [file join $build_dir reports]
 file mkdir $report_dir
 global_route -congestion_iterations 50 -allow_congestion -verbose \

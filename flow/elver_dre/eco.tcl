@@ -60,9 +60,14 @@ if {$pass eq "route"} {
   }
   set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
-  # Route with the route stage's pinned thread count and passes
+  # Route with the route stage's pinned thread count, and three passes more than it
+  # Run r27's route of this stage took 19, 28 and 15 minutes for its three passes and left 142
+  # markers (33,645 after the first pass, 5,354 after the second), most of them spacing and shorts
+  # at the supply straps over the destination multiplexers; the routed database went to sign-off
+  # with them. On the lane, the passes after the third took the markers from 67 to 0 in minutes
+  # (run r28), so this route runs six.
   set_thread_count 14
-  detailed_route -output_drc [file join $report_dir 6_eco_drc.rpt] -droute_end_iter 3 -verbose 1
+  detailed_route -output_drc [file join $report_dir 6_eco_drc.rpt] -droute_end_iter 6 -verbose 1
   check_antennas -report_file [file join $report_dir 6_eco_antenna.rpt]
 
   # Fill the rows again, each row with the fillers of its own threshold voltage

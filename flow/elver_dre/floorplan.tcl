@@ -58,6 +58,30 @@ foreach index {0 1 2 3} {
   }
 }
 
+# Keep cells out of the channels between the lanes
+# The placer spilled the crossbar's middle into the channel between lanes 1 and 2 and between
+# lanes 5 and 6 (96 and 55 cells of the spine's logic, run r28), and their nets ran along the
+# lanes' edges where the channel meets the spine. The gcells at those lane corners are mostly
+# blocked by the lanes, so the clock-tree stage's measuring route overflowed there (x 389 to
+# 402 um, y 98 and 159 um), rerouted the neighbourhood for 50 iterations and came out with every
+# clock group 67 to 750 ps later than its placement estimate (run r28). The channels now carry
+# wires only: the shared stage's tapcell call cuts the rows with a halo of half a channel east and
+# west of each macro, so that no row is left between two lanes. Placement blockages did the same
+# in the first try, but the global placer counted them into the clock multiplexers' fences as
+# fixed area and diverged (GPL-0304).
+set channel_halo [expr {$channel / 2.0}]
+rename ::tapcell ::tapcell_shared
+proc ::tapcell {args} {
+  global channel_halo
+  set index [lsearch -exact $args -halo_width_x]
+  if {$index < 0} {
+    error "the shared tapcell call has no -halo_width_x"
+  }
+  lset args [expr {$index + 1}] $channel_halo
+  puts "Top tapcell: rows cut $channel_halo um east and west of each macro (shared call: $args)"
+  ::tapcell_shared {*}$args
+}
+
 # Stand the descriptor macro in the north end of the head column, pins east toward the head logic
 # Its pins face away from the west edge, so the host ports keep the edge below it.
 $descriptor setOrient MY

@@ -38,8 +38,12 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set_dont_use $dont_use_cells
 
-# Route globally, with the lane's layer reserves
-set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+# Route globally, with the lane's reserves on M2 and M3 and a tenth of M4 to M7
+# A quarter held back on M4 to M7, as on the lane, left the spine's horizontal layers short once
+# the clock tree stood, and the router's extra iterations detoured the tree's nets by up to 750 ps
+# (the clock-tree stage's measuring route takes the same reserves; flow/elver_dre/cts_groups.tcl
+# says more).
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.10
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set prefix [expr {$pass eq "repair" ? "6_grt_first" : "6_grt"}]
