@@ -49,7 +49,7 @@ define hashed_stage
 @$(STAGE) $(FLOW_ROOT)/build/$(1)/stamps/$(2) "$(3)" "$(4)" $(MAKE) --no-print-directory -f $(FLOW_MK) $(5)
 endef
 
-.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-early-views lane-shift lane-grt lane-route lane-final lane-gds
+.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-early-views lane-shift lane-grt lane-route lane-eco lane-clock-slew lane-final lane-gds
 .PHONY: lane-views lane-check lane-clocks lane-image lane-route-image
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-balance top-shift top-grt top-droute top-route top-final top-gds top-check top-clocks
 .PHONY: top-image top-route-image
@@ -87,8 +87,14 @@ lane-grt: lane-shift
 lane-route: lane-grt
 	$(call hashed_stage,vault_lane,6_route,$(LANE_BUILD)/6_route.odb,$(LANE_BUILD)/stamps/6_grt $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/route.tcl,run-lane-route)
 
-lane-final: lane-route
-	$(call hashed_stage,vault_lane,6_final,$(call FINAL_OUTPUTS,$(LANE_BUILD)),$(LANE_BUILD)/stamps/6_route $(LANE_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/final.tcl,run-lane-final)
+lane-eco: lane-route
+	$(call hashed_stage,vault_lane,6_eco,$(LANE_BUILD)/6_eco.odb,$(LANE_BUILD)/stamps/6_route $(LANE_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_ROOT)/flow/vault_lane/eco.tcl,run-lane-eco)
+
+lane-clock-slew: lane-eco
+	$(call hashed_stage,vault_lane,6_clock_slew,$(LANE_BUILD)/6_clock_slew.odb,$(LANE_BUILD)/stamps/6_eco $(LANE_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_ROOT)/flow/vault_lane/clock_slew.tcl,run-lane-clock-slew)
+
+lane-final: lane-clock-slew
+	$(call hashed_stage,vault_lane,6_final,$(call FINAL_OUTPUTS,$(LANE_BUILD)),$(LANE_BUILD)/stamps/6_clock_slew $(LANE_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/final.tcl,run-lane-final)
 
 lane-gds: lane-final
 	$(call hashed_stage,vault_lane,gds,$(LANE_BUILD)/6_final.gds,$(LANE_BUILD)/stamps/6_final $(FLOW_TCL)/gds.sh,run-lane-gds)
@@ -161,7 +167,7 @@ top-image: top-place
 
 # Recipes behind the hashed stages
 .PHONY: run-lane-synth run-lane-floorplan run-lane-pdn run-lane-place run-lane-cts run-lane-early-views run-lane-shift run-lane-grt run-lane-route
-.PHONY: run-lane-final run-lane-gds run-lane-route-image run-lane-views run-lane-image
+.PHONY: run-lane-eco run-lane-clock-slew run-lane-final run-lane-gds run-lane-route-image run-lane-views run-lane-image
 .PHONY: run-top-synth run-top-floorplan run-top-pdn run-top-place run-top-cts run-top-balance run-top-shift run-top-grt run-top-droute run-top-route run-top-final run-top-gds
 .PHONY: run-top-route-image run-top-image
 
@@ -195,8 +201,15 @@ run-lane-grt:
 run-lane-route:
 	$(call openroad_stage,vault_lane,$(LANE_SDC),route.tcl,6_route)
 
+run-lane-eco:
+	$(call openroad_stage,vault_lane,$(LANE_SDC),../vault_lane/eco.tcl,6_eco)
+
+run-lane-clock-slew:
+	$(call openroad_stage,vault_lane,$(LANE_SDC),../vault_lane/clock_slew.tcl,6_clock_slew_measure,CLOCK_SLEW_PASS=measure)
+	$(call openroad_stage,vault_lane,$(LANE_SDC),../vault_lane/clock_slew.tcl,6_clock_slew,CLOCK_SLEW_PASS=apply)
+
 run-lane-final:
-	$(call openroad_stage,vault_lane,$(LANE_SDC),final.tcl,6_final)
+	$(call openroad_stage,vault_lane,$(LANE_SDC),final.tcl,6_final,FINAL_SOURCE=6_clock_slew)
 
 run-lane-gds:
 	$(FLOW_TCL)/gds.sh $(LANE_BUILD) vault_lane "$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(STAGING_LEF)" ""

@@ -2,7 +2,13 @@
 
 source [file join [file dirname [info script]] kit.tcl]
 
-read_db [file join $build_dir 6_route.odb]
+# The lane's final stage reads its last change after routing (FINAL_SOURCE=6_clock_slew), the top's
+# final stage its route
+set source 6_route
+if {[info exists ::env(FINAL_SOURCE)]} {
+  set source $::env(FINAL_SOURCE)
+}
+read_db [file join $build_dir $source.odb]
 read_kit_corners {SS TT FF}
 set ::clock_tree_built 1
 read_sdc_strict $sdc_file
