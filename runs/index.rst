@@ -309,3 +309,23 @@ um2 of placed standard cells. A dash means the stage that gives the figure was n
      - 0 at placement; 6 gcells in the clock-tree stage's route
      - ``-``
      - placement with 3,212 port buffers
+   * - r29 (top)
+     - 1ddf043
+     - elver_dre, ``make -f flow.mk top-gds top-route-image NUM_CORES=10 TOP_HOLD_ECO=0`` from the clock-tree stage on the lane of r28 (placement from the first attempt at 1ddf043's floorplan), then ``signoff run`` whole
+     - GDS and whole sign-off run, without the change after routing
+     - -29.8 (top clk_core, extracted, SS; 4 endpoints)
+     - -54.0
+     - -48.5 FF on 1,091 endpoints (clk_core); the vault inputs meet hold
+     - 0 (global route; the measuring route with a tenth of M4 to M7 held back)
+     - 48 router markers after six passes
+     - 13,908 um2 of top cells, 98,472 cells; hold buffers 9.54%
+   * - r29 (lane)
+     - 1ddf043 with the lane's new stages (landed in the next commit)
+     - vault_lane, ``make -f flow.mk lane-eco``, then ``lane-gds lane-views lane-route-image``, in a second checkout, then ``signoff run`` whole there
+     - GDS, views and whole sign-off run
+     - +8.9 (vclk at SS, sign-off)
+     - 0
+     - +3.2 FF (func and shift, sign-off)
+     - 0 (incremental global route of 25 nets)
+     - 0 router markers after eight passes
+     - 6,894.4 um2, 47,448 cells; hold buffers 9.34%; SIGNOFF PASS

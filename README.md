@@ -11,41 +11,45 @@ and eight copies of the hardened partition `vault_lane` (`u_lane0` to `u_lane7`)
 with its own 800 MHz clock. The specification is `doc/specification.rst`, the ports and registers are
 in `doc/interface.rst`, and integration notes are in `doc/integration.rst`.
 
-![Routed vault lane of run r28: the six register files stand upright in facing pairs, two at the west end and four at the east end, among the standard cells](doc/images/vault_lane_route.png)
+![Routed vault lane of run r29: the six register files stand upright in facing pairs, two at the west end and four at the east end, among the standard cells](doc/images/vault_lane_route.png)
 
-The picture is the routed lane of run r28, drawn by `flow/scripts/image.tcl` and
+The picture is the routed lane of run r29, drawn by `flow/scripts/image.tcl` and
 `flow/scripts/layout_image.py` (`make lane-route-image`). `doc/images/elver_dre_route.png` is the
-routed top of run r27 (`make -f flow.mk top-route-image`), `doc/images/elver_dre_place.png` the
+routed top of run r29 (`make -f flow.mk top-route-image`), `doc/images/elver_dre_place.png` the
 placed top of run r09 and `doc/images/vault_lane_place.png` the placed lane. All are generated files,
 copied from `build/<level>/reports/`.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen (see below), and the testbench covers every line
-and branch of both levels. The lane goes through the whole flow to GDS and hand-off views. In run
-r28 its register files stand upright in facing pairs under a denser grid (the study of run r26), it
-routes to zero markers in seven passes, and `signoff run` ran whole on its GDS: 21 checks pass,
-routing, LVS, DRC and IR drop among them, while slack (six vault inputs' setup at -20.1 ps at SS, one
-chain head's shift hold at -9.2 ps) and electrical (scan_out[5] without a buffer) stay open.
+and branch of both levels. The lane goes through the whole flow to GDS and hand-off views. Its
+register files stand upright in facing pairs under a denser grid (the study of run r26), and since
+run r29 two stages after routing mend what run r28's sign-off found at its own cells: nine surplus
+hold cells come out of the vault read-response inputs, a delay cell goes in front of seven chain
+heads and a buffer in front of scan_out[5], the lane is routed again on its guides to zero markers,
+and two clock drivers move to SLVT for clock slew. `signoff run` on its GDS ends in **SIGNOFF PASS
+(27 checks, run r29)**; the project's own area report still fails the lane's hold-buffer share
+(9.34% against 8%).
 
 The top has its own clock trunk (runs r16 to r19): an H-tree of placed SLVT buffers from the clock
 multiplexer to eight taps along the spine, leaf trees below the taps and behind the clock gates,
-groups balanced by measured delay buffers, and the lanes' clock pins balanced to the top's edge
-registers. Runs r20 to r23 took it to GDS with a tree on each clock-gate root, setup repair between
-two global routes and groups balanced on their global-route offsets; runs r25 and r27 added the
-change after routing on run r23's route (slew, setup and hold repair on the extracted wires, then
-the design routed again on the first route's guides). **The top's landed figures are those of run
-r27, built on the lane of run r15**: setup met at every corner (+6.3 ps at SS), clk_core hold missed
-on 6 to 7 endpoints by up to 38.5 ps, the vault inputs' hold by 108.9 ps at SS, and clk_core reaching
-667.2 ps through the lanes (595 allowed) with 114.4 ps of skew. Run r28 rebuilds the top on the lane
-of run r28, with a buffer on every port, the APB registers' scan clock taken from the trunk, the
-shift stage timing through the clock gates and the vault inputs back in hold repair. It stopped in the clock-tree stage: its placement routes without
-overflow, but the stage's measuring route left overflow on six gcells by the lanes and put every
-group 67 to 203 ps (one 750 ps) later than its placement estimate, and the cause was not found in
-this session (record `runs/r28-lane-route-and-top.rst`).
-Every miss stands in `signoff/pending`.
-Figures come from the runs in
-`runs/index.rst`, each at the commit named there.
+groups balanced by measured delay buffers on their global-route offsets, and the lanes' clock pins
+balanced to the top's edge registers. **The top's figures are those of run r29, built on the lane of
+run r28** (before the lane's change after routing). Run r29 found why run r28's top had stopped in
+the clock-tree stage: the global routes held back a quarter of M4 to M7, as on the lane, and once the
+tree stood the spine's horizontal layers ran short, so the router's extra iterations detoured the
+tree's nets by up to 750 ps; with a tenth held back the measuring route takes under 3 minutes and
+the groups come within -29 to +58 ps of their estimates. The channels between the lanes now hold no
+cells. Every port has a buffer, the APB registers' scan clock comes from the trunk, and the vault
+inputs are in the top's hold repair. Run r29's top went to GDS without the change after routing
+(`TOP_HOLD_ECO=0`, for time): its sign-off run passes 20 checks, and clocks failed only on its pending
+row, which had nothing left under it (scan_clk's port-register skew, 545.6 ps in run r27, now
+passes) and went; the vault inputs now meet hold; it misses setup by
+29.8 ps at SS on 4 endpoints, clk_core hold by up to 48.5 ps at FF on 1,091 endpoints and slew at
+2,177 pins, which the change after routing repairs and was left off here; routing (46 markers, 3
+shorts to VDD on M5), LVS (1 short), DRC (M4.S.1, 4 markers), IR drop (2.5%), size and levels stay
+open. Every miss stands in `signoff/pending`. Figures come from the runs in `runs/index.rst`, each at
+the commit named there.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -53,24 +57,24 @@ Figures come from the runs in
 | read-port idle cycles between jobs | 0 | 0 | r13, `+test=backtoback` |
 | coverage from the bench, lines / branches | 90% | 100% / 100% at both levels | r13 |
 | mutants caught, all / control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (the 20th proved equivalent) | r13 |
-| lane cells | about 22,000 (ceiling 44,000) | 37,148 synthesized, 47,449 routed | r28 |
-| top cells | about 17,000 (ceiling 51,000) | 66,739 by the sign-off run (buffers and ties aside), 98,511 routed, over the ceiling | r27 |
+| lane cells | about 22,000 (ceiling 44,000) | 37,148 synthesized, 47,448 routed | r29 |
+| top cells | about 17,000 (ceiling 51,000) | 66,739 by the sign-off run (buffers and ties aside), 98,472 routed, over the ceiling | r29 |
 | SRAM macros | 49 | 49 (six per lane, one at the top) | r15 |
-| lane setup at SS, clk_core / vclk | 0 ps or better | +104.4 / -1.3 ps by the final stage; the sign-off run reads -20.1 ps on 6 vault read-response inputs, whose hold pads are longer than their budget asks (+81.3 ps of hold left at FF) | r28 |
-| top setup / hold, extracted | 0 ps or better | clk_core setup +6.3 ps at SS and met at TT and FF, hold -21.8 / -34.6 / -38.5 ps at SS / TT / FF on 6 / 6 / 7 endpoints; vault clocks meet setup and miss hold by 108.9 / 79.6 / 63.9 ps at their inputs (137 endpoints each); pclk met | r27 |
-| clk_core through the hierarchy, extracted | 595 ps, skew 100 ps | 667.2 ps and 114.4 ps at SS (`make clocks-final`) | r27 |
-| lane hold, func, SS / TT / FF | 0 ps or better | +24.0 / +9.6 / +2.7 ps | r28 |
-| lane hold, shift, SS / TT / FF | 0 ps or better | -9.2 / -5.8 / -6.2 ps by the sign-off run on one chain head (scan_in[3]); -1.21 / +0.27 / -1.23 ps by the hold summary | r28 |
-| lane insertion / skew, clk_core and vclk | 350 / 80 ps | 225 / 47 and 298 / 65 ps at SS, extracted | r28 |
-| top clk_core groups after balance, SS | 495 to 595 ps | 624 to 635 ps on M3 estimates corrected by each group's global-route offset | r23 |
-| lane boundary balance at SS | within 10 ps | within 12 ps on placement estimates (-11.1 to +2.5 ps, r23); -15.8 to +24.7 ps extracted (`make clocks-final`, r27) | r23, r27 |
-| hold-fix buffers | under 8% (lane), 10% (top) | 9.35% lane, 10,031 buffers, over (r28); 10.86% top, 20,821 buffers, over (r27; 7.67% before the change after routing, r23) | r28, r27 |
-| SLVT share | at most 28% | 13.7% of the lane's cells (r28), 13.2% of the top's (r27) | r28, r27 |
-| static IR drop, lane | 0.5% | 0.43% VDD, 0.39% VSS (sign-off run) | r28 |
-| router and DRC markers | 0 | lane: 0 router markers after seven passes, DRC and LVS clean in the sign-off run (r28); top: 142 router markers after the detailed route, 119 rule markers and 16 shorts by the sign-off run (r27) | r28, r27 |
-| scan shift | every chain | the lane's 8 chains, longest 1,238 flops (r28), and the top's 68 chains, longest 5,341 flops, 5,405 cycles (r27), on the final netlists | r28, r27 |
+| lane setup at SS, clk_core / vclk | 0 ps or better | +8.9 ps at SS by the sign-off run (vault_rd_rsp_data[12]); the six vault inputs of run r28 (-20.1 ps) each lost one surplus hold cell | r29 |
+| top setup / hold, extracted | 0 ps or better | clk_core setup -29.8 ps at SS on 4 endpoints, met at TT and FF; hold -24.9 / -34.4 / -48.5 ps at SS / TT / FF on 13 / 285 / 1,091 endpoints (the change after routing left off); the vault clocks meet setup and hold (+93.5 / +64.0 / +41.9 ps of hold at their inputs); pclk met | r29 |
+| clk_core through the hierarchy, extracted | 595 ps, skew 100 ps | 677.8 ps (the descriptor macro's clock pin and the latest registers) and 78.3 ps at SS, 479.0 and 57.1 ps at FF (`make clocks-final`) | r29 |
+| lane hold, func, SS / TT / FF | 0 ps or better | +24.0 / +10.6 / +3.2 ps by the sign-off run | r29 |
+| lane hold, shift, SS / TT / FF | 0 ps or better | +8.7 / +7.7 / +3.2 ps by the sign-off run; +16.75 / +10.57 / +3.24 ps by the hold summary | r29 |
+| lane insertion / skew, clk_core and vclk | 350 / 80 ps | 217.6 / 39.5 and 296.3 / 64.1 ps at SS, extracted; clock slew 58.4 ps at TT by the clock-slew stage (60 allowed) | r29 |
+| top clk_core groups after balance, SS | 495 to 595 ps | 639.8 to 648.7 ps on M3 estimates corrected by each group's global-route offset, aimed 60.5 ps later than the latest group for lanes 3 and 7 | r29 |
+| lane boundary balance at SS | within 10 ps | -11.1 to 0.0 ps on placement estimates (balance stage); -27.3 to +31.8 ps extracted (`make clocks-final`) | r29 |
+| hold-fix buffers | under 8% (lane), 10% (top) | 9.34% lane, 10,022 buffers, over (r29); 9.54% top, 18,204 buffers, within (r29, without the change after routing, which added 6,646 in run r27) | r29 |
+| SLVT share | at most 28% | 13.67% of the lane's cells, 13.28% of the top's | r29 |
+| static IR drop, lane | 0.5% | 0.45% VDD, 0.40% VSS (sign-off run) | r29 |
+| router and DRC markers | 0 | lane: 0 router markers after eight passes, DRC (258 rules) and LVS clean in the sign-off run; top: 48 router markers after six passes, 46 rule markers with 3 shorts by the sign-off run, DRC 4 markers of one rule (M4.S.1) in 390 windows | r29 |
+| scan shift | every chain | the lane's 8 chains, longest 1,238 flops, 1,302 cycles (r29), and the top's 68 chains, longest 5,341 flops, 5,405 cycles (r29), on the final netlists | r29 |
 | four-state control outputs after reset | none unknown | 30 of 30 (top) and 14 of 14 (lane), RTL and synthesized | CI of r15, `make four-state` |
-| CI on a clean clone | about 20 min | 19 min 4 s on a fresh clone of 6e007e8 (`.ci/run`, empty home, "ci: 7 passed, 0 failed"); 19 min 36 s on aad4d2e; the later commit changes this file only | r28 |
+| CI on a clean clone | about 20 min | 20 min 44 s on a fresh clone of 4f71ca1 (`.ci/run`, empty home, "ci: 7 passed, 0 failed"); the later commits change records, pending rows, pictures and this file only | r29 |
 
 ### RTL freeze
 
@@ -90,63 +94,48 @@ The specification and review table, the region-lock models (`make model`), the f
 levels, the testbench with its reference model (12 runs, all passing, 100% of lines and branches at
 both levels), the mutants (30 of 30 and 19 of 20 caught, the 20th proved equivalent in `formal/`),
 the func and shift constraints, scan chains stitched by placement with their shift simulation, the
-four-state simulation of the control outputs, and the lane flow through routing, GDS and views; in
-the lane's sign-off run of run r28, 21 checks pass, and every item of routing, LVS, DRC and IR drop
-passes (those four stood on pending rows that had nothing left under them, which went).
-At the top, the sign-off run of run r27 passes gate-level simulation (24 of 24 runs on the
-synthesized and final netlists, from random starts and all ones), structure, crossings,
-equivalence, placement, grid, power, parasitics, corners, macros, constraints and mutants.
+four-state simulation of the control outputs, and the lane flow through routing, its change after
+routing, GDS and views; the lane's sign-off run of run r29 passes all 27 of its checks (SIGNOFF
+PASS).
+At the top, the sign-off run of run r29 passes every clock item (clock slew and both modes'
+port-register skew; the check failed only on its emptied pending row), gate-level simulation (24 of 24 runs on the synthesized and final netlists), structure,
+crossings, equivalence, placement, grid, power, parasitics, corners, macros, constraints and mutants;
+every port meets a buffer, and the vault inputs meet hold at every corner.
 
 ### Open
 
 Each item that the sign-off command judges stands in `signoff/pending` with its figure.
 
-* The top on the lane of run r28 (run r28): the clock-tree stage's measuring route leaves overflow on
-  six gcells at the spine's edges and every group 67 to 203 ps late against its placement estimate
-  (gate root 0 750 ps), where run r23's tree came within -20 to +46 ps; the placement itself routes
-  without overflow. Until that is found, the top's figures below are those of run r27, on the lane
-  of run r15.
-* The top's hold: clk_core -21.8 / -34.6 / -38.5 ps at SS / TT / FF on 6 / 6 / 7 endpoints (run
-  r27), from -66.4 / -64.3 / -62.6 ps on up to 2,972 in run r23. The change after routing
-  (`flow/elver_dre/eco.tcl`) repairs setup and hold on the extracted route, then routes the whole
-  design again on the first route's guides; routed from scratch instead (run r25), the clock wires
-  moved and left hundreds of endpoints. The seven left sit behind the FIFOs' clock gates, whose
-  gated nets the repair estimated, and want one more round. Flat timing reads hold worse than the
-  top alone at TT and FF (-58.4 ps at FF on 931 endpoints), on paths from the lanes' core-edge
-  registers: the lane's view has one clock-to-output delay per arc, about 30 ps later at FF than
-  the flat path. Shift output hold at FF is -23.7 ps (34 of 74 outputs); the change after routing
-  reads the func constraints only.
-* The top's clock tree: extracted, clk_core reaches 667.2 ps through the lanes at SS (595 allowed)
-  with 114.4 ps of skew (100 allowed), and the lanes' core-edge registers sit -15.8 to +24.7 ps from
-  the top's boundary registers at SS (10 allowed); lanes 3 and 7 found no trunk net in time, so the
-  groups were aimed 65.3 ps later (run r23). The gate-root feeds laid out after the tree builder
-  (run r24) were judged at the global route only.
-* The top's other sign-off items (run r27, `SIGNOFF OPEN` with 19 checks passed and the lock not
-  applicable in that checkout): routing (119 rule markers and 16 shorts, mostly signal wires against
-  the supply straps), DRC (6 rules in 390 of 1,950 windows; the lane's 4 rules inside its
-  footprints, and M4.AUX.3 and M4.S.1 on 14 markers of the top's wires), LVS (7 shorts, two of them
-  to VDD or VSS), IR drop (2.5% against 1.5%, worst inside the lanes' footprints), scan_clk's
-  port-register skew in shift (545.6 ps; the APB registers sit 450 ps ahead of the core's), data
-  slew up to 0.37 ns at 155 pins and 2,922 ports without a buffer, and the lane's open run (levels).
-* The top's size: 71,859 synthesized cells against the ceiling of 51,000; the crossbar's ingress
-  FIFOs, launch registers and 8:1 multiplexers are most of it.
-* The lane (run r28): setup at SS misses by 20.1 ps on six vault read-response inputs, whose pads
-  (twelve hold cells, 563 ps at SS) are longer than their hold budget asks (+81.3 ps of hold left at
-  FF on the final database); one chain head (scan_in[3]) misses shift hold by 9.2 ps at SS, its
-  budget counting from the scan clock's mean arrival while its register is clocked through the
-  vault multiplexer 86 ps later; scan_out[5] has no buffer; hold buffers are 9.35% of the cell area
-  (8% allowed). A change after routing at the lane, taking surplus pad cells out, would serve the
-  first; it was not tried, since the top of run r28 is built on these views.
-* The vault inputs' hold at the top: -108.9 / -79.6 / -63.9 ps at SS / TT / FF on 137 endpoints
-  of each vault clock in the landed top (run r27, on the lane of run r15), whose view asked about
-  100 ps of hold at SS on these pins. The lane of run r28 pads them for a budget that counts from its
-  vclk pin, and its views ask at most -51.9 ps at SS (-5.6 ps at FF), so the top of run r28 repairs
-  them like any other input; that top has not reached sign-off.
-* Hold buffers at the top: 10.86% of the top's cell area (10% allowed, runs r25 and r27). The balance
-  stage inserted 12,682, the shift stage 1,493 and the change after routing 6,646, most of them on
-  scan inputs of registers in other clock groups. Since the groups are balanced
-  on global-route offsets, the balance stage's hold repair, which works on placement estimates,
-  sees those offsets as skew.
+* The top's change after routing was left off in run r29 (`make -f flow.mk ... TOP_HOLD_ECO=0`),
+  since with its second detailed route (about 80 minutes) the sign-off run would not have ended in
+  the session. The route therefore goes to sign-off with what the balance and shift stages left on
+  their estimates: clk_core hold -24.9 / -34.4 / -48.5 ps at SS / TT / FF on 13 / 285 / 1,091
+  endpoints, mostly scan inputs chained across clock groups; setup -29.8 ps at SS on 4 endpoints of
+  ingress FIFO 6; slew over 0.32 ns at 2,177 pins (worst 0.58 ns at destination multiplexer 0's
+  inputs). In run r27 the same change took hold to 6 or 7 endpoints and slew to 155 pins. The flow
+  runs it by default (`TOP_HOLD_ECO=1`).
+* Flat timing reads the shift hold from scan_in[3] into lane 0's chain head at -173 ps at SS (41
+  endpoints), where the lane alone read -9.2 ps: the capturing clock reaches the lane through the
+  top's trunk and the lanes' balance delay buffers, while the port's budget counts from the scan
+  clock at the port. The lane's change after routing pads that chain head by one delay cell (about
+  46 ps at SS), which is short of it; the top of run r29 is built on the lane before that change.
+* The top's clock tree, extracted (run r29): clk_core through the lanes reaches 677.8 ps at SS (595
+  allowed), with 78.3 ps of skew (passes); the lanes' core-edge registers sit -27.3 to +31.8 ps from
+  the top's boundary registers at SS (10 allowed), where the balance stage's placement estimates had
+  them within -11.1 to 0.0 ps; lanes 3 and 7 find no trunk net in time, so the groups are aimed
+  60.5 ps later.
+* The top's other sign-off items (run r29): routing (46 rule markers and 3 shorts, the shorts and
+  39 of the markers where M5 signal wires meet the VDD strap along y 99 um at the spine's south
+  edge), LVS (1 short, the same three nets to VDD), DRC (M4.S.1, 4 markers where a clock-gate root
+  net meets a VDD strap), IR drop (2.5% against 1.5%, worst inside the lanes' footprints), and
+  levels: the lane run that the top of run r29 read is run r28's, which fails; the lane of run
+  r29 passes, but the top has not been built on it.
+* The top's size: 71,971 synthesized cells (66,739 without buffers and ties) against the ceiling of
+  51,000; the crossbar's ingress FIFOs, launch registers and 8:1 multiplexers are most of it.
+* The lane's hold-buffer share: 9.34% of its cell area (10,022 buffers; 8% allowed, `make
+  area-report`, run r29), most of them pads on the vault inputs for the hold budget from the vclk pin
+  and links between scan flops; the change after routing took out only the nine whose setup asked
+  for it.
 * Mutant 101 is proved equivalent in `formal/`; the sign-off run lists it as a survivor and passes the mutants check (run r19).
 * Repeated code: `tb/four_state_tb.sv` samples the top and the lane with the same code,
   `flat_timing.tcl` restates the lane's crossing exceptions, the top's global-route and route
@@ -158,9 +147,15 @@ Each item that the sign-off command judges stands in `signoff/pending` with its 
   repeats the one for the clock-gate clusters; the step that moves a gate root after its gates
   (run r28) repeats that centroid loop and the buffer walk once more. The top's placement
   (`flow/elver_dre/place.tcl`) replaces the shared stage's `global_placement` call by renaming the
-  command, so as not to change the lane's stage. The top's change after routing (`flow/elver_dre/eco.tcl`) repeats the
-  routing stages' set-up lines, layer reserves and filler list, and `cts_groups.tcl` repeats the
-  global-route stage's layer reserves for its measuring route.
+  command, and the top's floorplan wraps the shared stage's `tapcell` call the same way (run r29),
+  so as not to change the lane's stages. The top's change after routing (`flow/elver_dre/eco.tcl`)
+  repeats the routing stages' set-up lines, layer reserves and filler list, and `cts_groups.tcl`
+  repeats the global-route stage's layer reserves for its measuring route. The lane's change after
+  routing (`flow/vault_lane/eco.tcl`) repeats the top change's wire removal, the route stages'
+  detailed-route call and filler list and the balance stage's set-up lines, and records the nets
+  of its chain-head cells and of its port buffers with the same loop twice; its clock-slew stage
+  (`flow/vault_lane/clock_slew.tcl`) repeats the top change's two-session switch and the final
+  stage's extraction (`duplicates --change`, run r29).
 
 ## Tools
 
@@ -177,7 +172,7 @@ for `make model`. Nothing else is downloaded.
 | `make signoff` | both levels to GDS, `signoff run` whole on each, then `make checks`; it has not run end to end from a clean checkout |
 | `make checks` | the project's own checks on the routed levels: floorplan and scan, clocks, scan shift, four-state, flat timing, hold summary, hold-buffer and SLVT shares and utilization, the writer proof |
 | `make lint`, `make bench`, `make model`, `make formal` | Verilator lint, lock, design and bench checks of both levels, the Murphi models, the writer proof |
-| `make lane-gds`, `make lane-views` | the lane through synthesis, floorplan, power grid, placement and scan, clock tree, shift hold repair, global and detailed routing, the final database and its GDS; then its LEF and one Liberty view per corner |
+| `make lane-gds`, `make lane-views` | the lane through synthesis, floorplan, power grid, placement and scan, clock tree, shift hold repair, global and detailed routing, the change after routing (surplus vault-input hold cells out, chain-head delay cells and port buffers in, the lane routed again on its guides) and the clock-slew swap, the final database and its GDS; then its LEF and one Liberty view per corner |
 | `make top-place`, `make top-route` | the top through placement, and through its clock trunk, boundary balance, shift hold repair, global and detailed routing, and the slew, setup and hold change after routing with the design routed again on the first route's guides (`TOP_HOLD_ECO=0` leaves the change out) |
 | `make lane-check`, `make top-check`, `make lane-clocks` | the floorplan and scan check, the insertion and skew report |
 | `make scan-shift`, `make four-state`, `make flat-timing`, `make hold-summary`, `make area-report` | the own checks one by one |
