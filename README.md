@@ -74,7 +74,7 @@ the commit named there.
 | router and DRC markers | 0 | lane: 0 router markers after eight passes, DRC (258 rules) and LVS clean in the sign-off run; top: 48 router markers after six passes, 46 rule markers with 3 shorts by the sign-off run, DRC 4 markers of one rule (M4.S.1) in 390 windows | r29 |
 | scan shift | every chain | the lane's 8 chains, longest 1,238 flops, 1,302 cycles (r29), and the top's 68 chains, longest 5,341 flops, 5,405 cycles (r29), on the final netlists | r29 |
 | four-state control outputs after reset | none unknown | 30 of 30 (top) and 14 of 14 (lane), RTL and synthesized | CI of r15, `make four-state` |
-| CI on a clean clone | about 20 min | 20 min 44 s on a fresh clone of 4f71ca1 (`.ci/run`, empty home, "ci: 7 passed, 0 failed"); the later commits change records, pending rows, pictures and this file only | r29 |
+| CI on a clean clone | about 20 min | 21 min 3 s on a fresh clone of 51212f9 (`.ci/run`, empty home, "ci: 7 passed, 0 failed"); 20 min 44 s on 4f71ca1; the later commit changes this file only | r29 |
 
 ### RTL freeze
 
