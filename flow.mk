@@ -141,7 +141,7 @@ top-grt: top-shift
 	$(call hashed_stage,elver_dre,6_grt,$(TOP_BUILD)/6_grt.odb,$(TOP_BUILD)/stamps/5_shift $(LANE_VIEWS) $(TOP_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_ROOT)/flow/elver_dre/grt.tcl,run-top-grt)
 
 top-droute: top-grt
-	$(call hashed_stage,elver_dre,6_droute,$(TOP_BUILD)/6_droute.odb,$(TOP_BUILD)/stamps/6_grt $(FLOW_TCL)/kit.tcl $(FLOW_ROOT)/flow/elver_dre/route.tcl,run-top-droute)
+	$(call hashed_stage,elver_dre,6_droute,$(TOP_BUILD)/6_droute.odb,$(TOP_BUILD)/stamps/6_grt $(FLOW_TCL)/kit.tcl $(FLOW_ROOT)/flow/elver_dre/route.tcl,run-top-droute TOP_HOLD_ECO=$(TOP_HOLD_ECO))
 
 top-route: top-droute
 	$(call hashed_stage,elver_dre,6_route,$(TOP_BUILD)/6_route.odb,$(TOP_BUILD)/stamps/6_droute $(LANE_VIEWS) $(TOP_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_ROOT)/flow/elver_dre/eco.tcl,run-top-route TOP_HOLD_ECO=$(TOP_HOLD_ECO))
@@ -252,7 +252,7 @@ run-top-grt:
 	$(call openroad_stage,elver_dre,$(TOP_SDC),../elver_dre/grt.tcl,6_grt,ROUTE_SOURCE=6_grt_repair GRT_PASS=final)
 
 run-top-droute:
-	$(call openroad_stage,elver_dre,$(TOP_SDC),../elver_dre/route.tcl,6_droute)
+	$(call openroad_stage,elver_dre,$(TOP_SDC),../elver_dre/route.tcl,6_droute,TOP_HOLD_ECO=$(TOP_HOLD_ECO))
 
 run-top-route:
 	$(call openroad_stage,elver_dre,$(TOP_SDC),../elver_dre/eco.tcl,6_eco_repair,TOP_HOLD_ECO=$(TOP_HOLD_ECO) ECO_PASS=repair)

@@ -5,7 +5,10 @@
 # fourteen threads, and the markers left stand in the pending list. The thread count is pinned so
 # that the route repeats exactly. Three passes left 142 markers (run r27's route after the change);
 # the lane's passes after the third took its markers from 67 to 0 in minutes (run r28), so the top
-# runs six, here and after the change (flow/elver_dre/eco.tcl).
+# runs six after the change (flow/elver_dre/eco.tcl), and here when the change is left off
+# (TOP_HOLD_ECO=0). With the change on, that stage removes every wire and routes the whole top
+# again on its guides, so this route serves only the extraction that the change repairs against:
+# two passes, which left 6,079 markers in run r29 (48 after six), and save about half an hour.
 
 source [file join [file dirname [info script]] .. scripts kit.tcl]
 
@@ -15,7 +18,13 @@ set report_dir [file join $build_dir reports]
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
 set_thread_count 14
-detailed_route -output_drc [file join $report_dir 6_route_drc.rpt] -droute_end_iter 6 -verbose 1
+if {$::env(TOP_HOLD_ECO) eq "0"} {
+  set passes 6
+} else {
+  set passes 2
+}
+puts "Detailed route: $passes passes (TOP_HOLD_ECO=$::env(TOP_HOLD_ECO))"
+detailed_route -output_drc [file join $report_dir 6_route_drc.rpt] -droute_end_iter $passes -verbose 1
 check_antennas -report_file [file join $report_dir 6_route_antenna.rpt]
 
 # Fill the rows after routing, each row with the fillers of its own threshold voltage

@@ -10,16 +10,21 @@ file mkdir $view_dir
 read_db [file join $build_dir $view_source.odb]
 read_kit_liberty $corner
 
-# Read the constraints without driving cells and derates
+# Read the constraints without driving cells, derates and the scan ends' hold exceptions
 # write_timing_model would count the clock port's driver into every arc, and the top applies its
-# own derates to the lane's arcs.
+# own derates to the lane's arcs. The functional constraints leave the scan ends' hold unchecked,
+# which took the hold checks of scan_in off the view: the top's shift stage then repaired nothing
+# in front of a lane's chain head, and flat timing read -173 ps of shift hold at SS there (run
+# r29). The view keeps those checks; the top's functional constraints leave its scan_in ports'
+# hold unchecked themselves.
 set source [open $sdc_file]
 set text [string map [list "\\\n" " "] [read $source]]
 close $source
 set view_sdc [file join $view_dir vault_lane_$corner.sdc]
 set sink [open $view_sdc w]
 foreach line [split $text "\n"] {
-  if {![regexp {^\s*(set_driving_cell|set_timing_derate)\M} $line]} {
+  if {![regexp {^\s*(set_driving_cell|set_timing_derate)\M} $line]
+      && ![regexp {^\s*set_false_path\s+-hold\s+-(from|to)\s+\[get_ports\s+scan_(in|out)\*\]\s*$} $line]} {
     puts $sink $line
   }
 }
