@@ -329,3 +329,13 @@ um2 of placed standard cells. A dash means the stage that gives the figure was n
      - 0 (incremental global route of 25 nets)
      - 0 router markers after eight passes
      - 6,894.4 um2, 47,448 cells; hold buffers 9.34%; SIGNOFF PASS
+   * - r30 (top)
+     - 94875fd
+     - elver_dre, ``make -f flow.mk top-gds top-route-image NUM_CORES=10`` from synthesis on the lane of r29 (views with the scan_in hold checks), the change after routing on, in the main checkout, then ``signoff run`` whole
+     - GDS and whole sign-off run
+     - -6.9 (top clk_core, extracted, SS; 1 endpoint)
+     - -6.9
+     - -41.1 FF on 126 endpoints (clk_core, scan links into ingress FIFO entries); the vault inputs meet hold
+     - 0 (global route; measuring route 0 after ten extra iterations)
+     - 49 router markers after seven passes; DRC passes
+     - 14,358 um2 of top cells, 104,403 cells; hold buffers 11.98%

@@ -15,7 +15,7 @@ in `doc/interface.rst`, and integration notes are in `doc/integration.rst`.
 
 The picture is the routed lane of run r29, drawn by `flow/scripts/image.tcl` and
 `flow/scripts/layout_image.py` (`make lane-route-image`). `doc/images/elver_dre_route.png` is the
-routed top of run r29 (`make -f flow.mk top-route-image`), `doc/images/elver_dre_place.png` the
+routed top of run r30 (`make -f flow.mk top-route-image`), `doc/images/elver_dre_place.png` the
 placed top of run r09 and `doc/images/vault_lane_place.png` the placed lane. All are generated files,
 copied from `build/<level>/reports/`.
 
@@ -34,22 +34,22 @@ and two clock drivers move to SLVT for clock slew. `signoff run` on its GDS ends
 The top has its own clock trunk (runs r16 to r19): an H-tree of placed SLVT buffers from the clock
 multiplexer to eight taps along the spine, leaf trees below the taps and behind the clock gates,
 groups balanced by measured delay buffers on their global-route offsets, and the lanes' clock pins
-balanced to the top's edge registers. **The top's figures are those of run r29, built on the lane of
-run r28** (before the lane's change after routing). Run r29 found why run r28's top had stopped in
-the clock-tree stage: the global routes held back a quarter of M4 to M7, as on the lane, and once the
-tree stood the spine's horizontal layers ran short, so the router's extra iterations detoured the
-tree's nets by up to 750 ps; with a tenth held back the measuring route takes under 3 minutes and
-the groups come within -29 to +58 ps of their estimates. The channels between the lanes now hold no
-cells. Every port has a buffer, the APB registers' scan clock comes from the trunk, and the vault
-inputs are in the top's hold repair. Run r29's top went to GDS without the change after routing
-(`TOP_HOLD_ECO=0`, for time): its sign-off run passes 20 checks, and clocks failed only on its pending
-row, which had nothing left under it (scan_clk's port-register skew, 545.6 ps in run r27, now
-passes) and went; the vault inputs now meet hold; it misses setup by
-29.8 ps at SS on 4 endpoints, clk_core hold by up to 48.5 ps at FF on 1,091 endpoints and slew at
-2,177 pins, which the change after routing repairs and was left off here; routing (46 markers, 3
-shorts to VDD on M5), LVS (1 short), DRC (M4.S.1, 4 markers), IR drop (2.5%), size and levels stay
-open. Every miss stands in `signoff/pending`. Figures come from the runs in `runs/index.rst`, each at
-the commit named there.
+balanced to the top's edge registers. **The top's figures are those of run r30, built on the lane of
+run r29** with the change after routing on. Every port has a buffer, the APB registers' scan clock
+comes from the trunk, the vault inputs meet hold at every corner, and the lanes' views now carry the
+hold checks of their scan inputs, so that the top's shift stage pads in front of each chain head.
+Run r30's sign-off run ends in SIGNOFF FAIL with 20 checks passed; drc and levels failed only on
+their pending rows, which had nothing left under them (DRC is clean on the drawn windows, run r29's
+M4.S.1 markers gone, and the top now reads a lane run that passes), and both rows went. Against run r29, setup at SS
+went from -29.8 ps on 4 endpoints to -6.9 ps on 1, clk_core hold from 1,091 failing endpoints at FF
+to 126 (worst -41.1 ps, all scan links into ingress FIFO entries) and slew from 2,177 pins to 226.
+The clock tree came out worse: clk_core through the lanes reaches 761.2 ps at SS with 169.3 ps of
+skew (run r29: 677.8 and 78.3), since the clock-tree stage's measuring route put two leaf roots
+about 125 ps late, which the real route does not show; one gated leaf net of ingress FIFO 7 breaks
+the clock slew limit (77.6 ps at TT); the hold-buffer share of the top is 11.98% (10% allowed).
+Routing (49 rule markers, 5 shorts), LVS (2 shorts), IR drop (2.5%) and size stay open. Every miss
+stands in `signoff/pending`. Figures come from the runs in `runs/index.rst`, each at the commit named
+there.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -58,21 +58,21 @@ the commit named there.
 | coverage from the bench, lines / branches | 90% | 100% / 100% at both levels | r13 |
 | mutants caught, all / control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (the 20th proved equivalent) | r13 |
 | lane cells | about 22,000 (ceiling 44,000) | 37,148 synthesized, 47,448 routed | r29 |
-| top cells | about 17,000 (ceiling 51,000) | 66,739 by the sign-off run (buffers and ties aside), 98,472 routed, over the ceiling | r29 |
+| top cells | about 17,000 (ceiling 51,000) | 66,739 by the sign-off run (buffers and ties aside), 104,403 routed, over the ceiling | r30 |
 | SRAM macros | 49 | 49 (six per lane, one at the top) | r15 |
 | lane setup at SS, clk_core / vclk | 0 ps or better | +8.9 ps at SS by the sign-off run (vault_rd_rsp_data[12]); the six vault inputs of run r28 (-20.1 ps) each lost one surplus hold cell | r29 |
-| top setup / hold, extracted | 0 ps or better | clk_core setup -29.8 ps at SS on 4 endpoints, met at TT and FF; hold -24.9 / -34.4 / -48.5 ps at SS / TT / FF on 13 / 285 / 1,091 endpoints (the change after routing left off); the vault clocks meet setup and hold (+93.5 / +64.0 / +41.9 ps of hold at their inputs); pclk met | r29 |
-| clk_core through the hierarchy, extracted | 595 ps, skew 100 ps | 677.8 ps (the descriptor macro's clock pin and the latest registers) and 78.3 ps at SS, 479.0 and 57.1 ps at FF (`make clocks-final`) | r29 |
+| top setup / hold, extracted | 0 ps or better | clk_core setup -6.9 ps at SS on 1 endpoint, met at TT and FF; hold -35.1 / -37.3 / -41.1 ps at SS / TT / FF on 12 / 15 / 126 endpoints, all scan links into ingress FIFO entries (sign-off run); the vault clocks meet setup and hold; pclk met | r30 |
+| clk_core through the hierarchy, extracted | 595 ps, skew 100 ps | 761.2 and 169.3 ps at SS, 520.2 and 119.1 ps at FF (`make clocks-final`); run r29: 677.8 and 78.3 ps at SS | r30 |
 | lane hold, func, SS / TT / FF | 0 ps or better | +24.0 / +10.6 / +3.2 ps by the sign-off run | r29 |
 | lane hold, shift, SS / TT / FF | 0 ps or better | +8.7 / +7.7 / +3.2 ps by the sign-off run; +16.75 / +10.57 / +3.24 ps by the hold summary | r29 |
 | lane insertion / skew, clk_core and vclk | 350 / 80 ps | 217.6 / 39.5 and 296.3 / 64.1 ps at SS, extracted; clock slew 58.4 ps at TT by the clock-slew stage (60 allowed) | r29 |
-| top clk_core groups after balance, SS | 495 to 595 ps | 639.8 to 648.7 ps on M3 estimates corrected by each group's global-route offset, aimed 60.5 ps later than the latest group for lanes 3 and 7 | r29 |
-| lane boundary balance at SS | within 10 ps | -11.1 to 0.0 ps on placement estimates (balance stage); -27.3 to +31.8 ps extracted (`make clocks-final`) | r29 |
-| hold-fix buffers | under 8% (lane), 10% (top) | 9.34% lane, 10,022 buffers, over (r29); 9.54% top, 18,204 buffers, within (r29, without the change after routing, which added 6,646 in run r27) | r29 |
-| SLVT share | at most 28% | 13.67% of the lane's cells, 13.28% of the top's | r29 |
+| top clk_core groups after balance, SS | 495 to 595 ps | 723.9 to 733.8 ps on M3 estimates corrected by each group's global-route offset, aimed at 743.0 ps, 61.5 ps after the latest group, for the latest lane; two offsets (+130.8 and +119.4 ps) did not hold in the extracted route | r30 |
+| lane boundary balance at SS | within 10 ps | -11.5 to +2.3 ps on placement estimates (balance stage); -33.0 to +42.2 ps extracted (`make clocks-final`) | r30 |
+| hold-fix buffers | under 8% (lane), 10% (top) | 9.34% lane, 10,022 buffers, over (r29); 11.98% top, 23,584 buffers, over (r30; r29 without the change after routing and without the lanes' scan_in checks: 9.54%) | r29, r30 |
+| SLVT share | at most 28% | 13.67% of the lane's cells (r29), 12.70% of the top's (r30) | r29, r30 |
 | static IR drop, lane | 0.5% | 0.45% VDD, 0.40% VSS (sign-off run) | r29 |
-| router and DRC markers | 0 | lane: 0 router markers after eight passes, DRC (258 rules) and LVS clean in the sign-off run; top: 48 router markers after six passes, 46 rule markers with 3 shorts by the sign-off run, DRC 4 markers of one rule (M4.S.1) in 390 windows | r29 |
-| scan shift | every chain | the lane's 8 chains, longest 1,238 flops, 1,302 cycles (r29), and the top's 68 chains, longest 5,341 flops, 5,405 cycles (r29), on the final netlists | r29 |
+| router and DRC markers | 0 | lane: 0 router markers after eight passes, DRC (258 rules) and LVS clean in the sign-off run (r29); top: 49 router markers after seven passes, 49 rule markers with 5 shorts by the sign-off run, DRC clean in 390 windows (r30) | r29, r30 |
+| scan shift | every chain | the lane's 8 chains, longest 1,238 flops, 1,302 cycles (r29), and the top's 68 chains, longest 5,341 flops, 5,405 cycles (r30), on the final netlists | r29, r30 |
 | four-state control outputs after reset | none unknown | 30 of 30 (top) and 14 of 14 (lane), RTL and synthesized | CI of r15, `make four-state` |
 | CI on a clean clone | about 20 min | 21 min 3 s on a fresh clone of 51212f9 (`.ci/run`, empty home, "ci: 7 passed, 0 failed"); 20 min 44 s on 4f71ca1; the later commit changes this file only | r29 |
 
@@ -97,45 +97,58 @@ the func and shift constraints, scan chains stitched by placement with their shi
 four-state simulation of the control outputs, and the lane flow through routing, its change after
 routing, GDS and views; the lane's sign-off run of run r29 passes all 27 of its checks (SIGNOFF
 PASS).
-At the top, the sign-off run of run r29 passes every clock item (clock slew and both modes'
-port-register skew; the check failed only on its emptied pending row), gate-level simulation (24 of 24 runs on the synthesized and final netlists), structure,
-crossings, equivalence, placement, grid, power, parasitics, corners, macros, constraints and mutants;
-every port meets a buffer, and the vault inputs meet hold at every corner.
+At the top, the sign-off run of run r30 passes DRC (390 of the die's windows), levels, gate-level
+simulation (24 of 24 runs on the synthesized and final netlists), structure, crossings, equivalence,
+placement, grid, power, parasitics, corners, macros, constraints and mutants, and both modes'
+port-register skew; every port meets a buffer, and the vault inputs meet hold at every corner.
 
 ### Open
 
 Each item that the sign-off command judges stands in `signoff/pending` with its figure.
 
-* The top's change after routing was left off in run r29 (`make -f flow.mk ... TOP_HOLD_ECO=0`),
-  since with its second detailed route (about 80 minutes) the sign-off run would not have ended in
-  the session. The route therefore goes to sign-off with what the balance and shift stages left on
-  their estimates: clk_core hold -24.9 / -34.4 / -48.5 ps at SS / TT / FF on 13 / 285 / 1,091
-  endpoints, mostly scan inputs chained across clock groups; setup -29.8 ps at SS on 4 endpoints of
-  ingress FIFO 6; slew over 0.32 ns at 2,177 pins (worst 0.58 ns at destination multiplexer 0's
-  inputs). In run r27 the same change took hold to 6 or 7 endpoints and slew to 155 pins. The flow
-  runs it by default (`TOP_HOLD_ECO=1`).
-* Flat timing reads the shift hold from scan_in[3] into lane 0's chain head at -173 ps at SS (41
-  endpoints), where the lane alone read -9.2 ps: the capturing clock reaches the lane through the
-  top's trunk and the lanes' balance delay buffers, while the port's budget counts from the scan
-  clock at the port. The lane's change after routing pads that chain head by one delay cell (about
-  46 ps at SS), which is short of it; the top of run r29 is built on the lane before that change.
-* The top's clock tree, extracted (run r29): clk_core through the lanes reaches 677.8 ps at SS (595
-  allowed), with 78.3 ps of skew (passes); the lanes' core-edge registers sit -27.3 to +31.8 ps from
-  the top's boundary registers at SS (10 allowed), where the balance stage's placement estimates had
-  them within -11.1 to 0.0 ps; lanes 3 and 7 find no trunk net in time, so the groups are aimed
-  60.5 ps later.
-* The top's other sign-off items (run r29): routing (46 rule markers and 3 shorts, the shorts and
-  39 of the markers where M5 signal wires meet the VDD strap along y 99 um at the spine's south
-  edge), LVS (1 short, the same three nets to VDD), DRC (M4.S.1, 4 markers where a clock-gate root
-  net meets a VDD strap), IR drop (2.5% against 1.5%, worst inside the lanes' footprints), and
-  levels: the lane run that the top of run r29 read is run r28's, which fails; the lane of run
-  r29 passes, but the top has not been built on it.
+* The top's timing after the change after routing (run r30, sign-off run): setup -6.9 ps at SS on
+  1 endpoint (ingress FIFO 3's request_valid); clk_core hold -35.1 / -37.3 / -41.1 ps at SS / TT /
+  FF on 12 / 15 / 126 endpoints, all scan links from a destination multiplexer or a launch register
+  into an ingress FIFO entry, which the change's repair had met on the first route's extraction;
+  slew over 0.32 ns at 226 / 80 / 117 pins at SS / TT / FF (worst 0.382 ns).
+* Flat timing reads the shift hold from scan_in[3] into lane 0's chain head at -136.9 ps at SS (86
+  endpoints; run r29: -173 ps). The lanes' views now carry their scan inputs' hold checks and the
+  top's shift stage pads for them (8,106 hold buffers), but in shift a lane's vault-side registers
+  take the scan clock from the lane's clk_core pin through the lane's own clock multiplexer, while
+  the view, written from the functional constraints, counts that check from the vclk pin. A view
+  written from the shift constraints, read by the top's shift stage, is the next step.
+* The top's clock tree, extracted (run r30): clk_core through the lanes reaches 761.2 ps at SS (595
+  allowed) with 169.3 ps of skew (100 allowed; 119.1 ps at FF), and the lanes' core-edge registers
+  sit -33.0 to +42.2 ps from the top's boundary registers at SS (10 allowed). The clock-tree stage's
+  measuring route put leaf roots 4 and 5 +130.8 and +119.4 ps after their estimates, so the balance
+  left them short; in the extracted route their ungated registers read about 60 ps earlier than the
+  rest (run r29, whose offsets stayed within -28.9 to +58.1 ps: 677.8 and 78.3 ps). The balance
+  trusts one global route for each group's offset.
+* Clock slew at TT: 77.6 ps against 60 on 65 of 16,114 register clock pins, the worst on a gated leaf
+  net of ingress FIFO 7 with 36 registers over 52 by 17 um behind one BUFx12f (run r30; run r29's
+  tree passed).
+* The top's other sign-off items (run r30): routing (49 rule markers and 5 shorts; 43 of the markers
+  and two shorts where M5 signal wires meet the VDD strap along y 99 um at the spine's south edge,
+  the others on M2 and M3 inside ingress FIFOs 2 and 6), LVS (2 shorts, the same nets), IR drop
+  (2.5% against 1.5%, worst inside the lanes' footprints).
+* The top's hold-buffer share: 11.98% of its cell area (23,584 buffers; 10% allowed, `make
+  area-report`, run r30); the shift stage's pads for the lanes' scan inputs added 2,445 over run r29
+  and the change after routing 766.
 * The top's size: 71,971 synthesized cells (66,739 without buffers and ties) against the ceiling of
   51,000; the crossbar's ingress FIFOs, launch registers and 8:1 multiplexers are most of it.
 * The lane's hold-buffer share: 9.34% of its cell area (10,022 buffers; 8% allowed, `make
-  area-report`, run r29), most of them pads on the vault inputs for the hold budget from the vclk pin
-  and links between scan flops; the change after routing took out only the nine whose setup asked
-  for it.
+  area-report`, run r29): 6,096 of its 8,612 `hold*` cells sit in front of scan flops' SI pins (links
+  between scan flops), 644 in front of D pins and 597 in front of output ports (probe on run r29's
+  lane, recorded in run r30); the change after routing took out only the nine whose setup asked for
+  it.
+* `make signoff` has not run end to end from a clean checkout: the two levels' flows and sign-off
+  runs take longer than a session (about four hours for the top alone in run r30). A clean clone of
+  94875fd ran it on four threads beside run r30's sign-off for 68 minutes, through the lane's
+  detailed route (0 markers after eight passes), and was stopped there for the last CI run. Its
+  stage reports through global route equal the main build's, but its detailed route does not repeat
+  the lane's recorded one (15,092 markers after the first pass against 14,862 in run r28, whose
+  route started from run r26's global-route database), so a rebuilt lane is not the signed-off
+  lane bit for bit.
 * Mutant 101 is proved equivalent in `formal/`; the sign-off run lists it as a survivor and passes the mutants check (run r19).
 * Repeated code: `tb/four_state_tb.sv` samples the top and the lane with the same code,
   `flat_timing.tcl` restates the lane's crossing exceptions, the top's global-route and route
