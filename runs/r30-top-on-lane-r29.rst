@@ -27,8 +27,8 @@ take most of the time. With ``TOP_HOLD_ECO=0`` the route keeps six.
 The top's stages
 ----------------
 
-The early views changed with the views, so the top ran from synthesis (the netlist's logic is the
-same).
+The early views changed with the views, so the top ran from synthesis; the synthesized netlist is
+byte for byte run r29's.
 
 .. code-block:: text
 
@@ -47,8 +47,8 @@ same).
                        r29: 5,661); +11.9 / +8.4 ps at SS / FF after
    global route        759 s, no overflow, 19.75% of the resources; setup -26.0 ps at SS on 3
                        endpoints, hold at FF -30.9 ps on 946 endpoints
-   first detailed      3,821 s on fourteen threads (peak 24.2 GB), three passes: 36,652, 6,628 and 4,684 markers
-   route
+   first detailed      3,821 s on fourteen threads (peak 24.2 GB), three passes: 36,652, 6,628 and
+   route               4,684 markers
    change after        extracted before the change: setup -56.7 ps at SS on 86 endpoints, hold
    routing, repair     -15.1 / -25.7 ps at SS / FF on 4 / 629 endpoints; repair_design 343 buffers
                        on 308 nets (309 slew misses), setup repair on 96 endpoints, 766 hold buffers
@@ -92,8 +92,8 @@ Against run r29 (lane of r28, without the change after routing):
      - -6.9 ps on 1 endpoint (ingress FIFO 3's request_valid)
    * - clk_core hold at SS / TT / FF
      - -24.9 / -34.4 / -48.5 ps on 13 / 285 / 1,091 endpoints
-     - -35.1 / -37.3 / -41.1 ps on 12 / 15 / 126 endpoints, all scan links from a destination
-       multiplexer's or launch register into an ingress FIFO entry
+     - -35.1 / -37.3 / -41.1 ps on 12 / 15 / 126 endpoints; the five reported paths are scan links
+       from a destination multiplexer or launch register into an ingress FIFO entry
    * - slew over 0.32 ns, SS / TT / FF
      - 2,177 / 555 / 552 pins, worst 0.58 ns
      - 226 / 80 / 117 pins, worst 0.382 ns
@@ -168,7 +168,10 @@ vault-side registers take the scan clock from the lane's clk_core pin through th
 multiplexer (flat path: lane 0's balance delay buffers to 667.9 ps, then ``u_lane0/_2863_``,
 ``_2864_`` and the lane's vault tree), while the view's hold arc counts from the vclk pin with the
 functional tree's insertion. A view written from the shift constraints, read by the top's shift
-stage, would carry the right arc; the top's own shift repair cannot see it otherwise.
+stage, would carry the right arc; the top's own shift repair cannot see it otherwise. A probe session
+ran ``views.tcl`` (without its arrival and abstract steps) on run r29's lane with the shift
+constraints into a scratch folder: scan_in[3] then asks 178.6 ps of hold at SS against the clk_core
+pin, where the functional view asks 138.5 ps against the vclk pin.
 
 Other findings
 --------------

@@ -42,7 +42,7 @@ Run r30's sign-off run ends in SIGNOFF FAIL with 20 checks passed; drc and level
 their pending rows, which had nothing left under them (DRC is clean on the drawn windows, run r29's
 M4.S.1 markers gone, and the top now reads a lane run that passes), and both rows went. Against run r29, setup at SS
 went from -29.8 ps on 4 endpoints to -6.9 ps on 1, clk_core hold from 1,091 failing endpoints at FF
-to 126 (worst -41.1 ps, all scan links into ingress FIFO entries) and slew from 2,177 pins to 226.
+to 126 (worst -41.1 ps; the five reported paths are scan links into ingress FIFO entries) and slew from 2,177 pins to 226.
 The clock tree came out worse: clk_core through the lanes reaches 761.2 ps at SS with 169.3 ps of
 skew (run r29: 677.8 and 78.3), since the clock-tree stage's measuring route put two leaf roots
 about 125 ps late, which the real route does not show; one gated leaf net of ingress FIFO 7 breaks
@@ -61,7 +61,7 @@ there.
 | top cells | about 17,000 (ceiling 51,000) | 66,739 by the sign-off run (buffers and ties aside), 104,403 routed, over the ceiling | r30 |
 | SRAM macros | 49 | 49 (six per lane, one at the top) | r15 |
 | lane setup at SS, clk_core / vclk | 0 ps or better | +8.9 ps at SS by the sign-off run (vault_rd_rsp_data[12]); the six vault inputs of run r28 (-20.1 ps) each lost one surplus hold cell | r29 |
-| top setup / hold, extracted | 0 ps or better | clk_core setup -6.9 ps at SS on 1 endpoint, met at TT and FF; hold -35.1 / -37.3 / -41.1 ps at SS / TT / FF on 12 / 15 / 126 endpoints, all scan links into ingress FIFO entries (sign-off run); the vault clocks meet setup and hold; pclk met | r30 |
+| top setup / hold, extracted | 0 ps or better | clk_core setup -6.9 ps at SS on 1 endpoint, met at TT and FF; hold -35.1 / -37.3 / -41.1 ps at SS / TT / FF on 12 / 15 / 126 endpoints, the five reported paths scan links into ingress FIFO entries (sign-off run); the vault clocks meet setup and hold; pclk met | r30 |
 | clk_core through the hierarchy, extracted | 595 ps, skew 100 ps | 761.2 and 169.3 ps at SS, 520.2 and 119.1 ps at FF (`make clocks-final`); run r29: 677.8 and 78.3 ps at SS | r30 |
 | lane hold, func, SS / TT / FF | 0 ps or better | +24.0 / +10.6 / +3.2 ps by the sign-off run | r29 |
 | lane hold, shift, SS / TT / FF | 0 ps or better | +8.7 / +7.7 / +3.2 ps by the sign-off run; +16.75 / +10.57 / +3.24 ps by the hold summary | r29 |
@@ -108,15 +108,17 @@ Each item that the sign-off command judges stands in `signoff/pending` with its 
 
 * The top's timing after the change after routing (run r30, sign-off run): setup -6.9 ps at SS on
   1 endpoint (ingress FIFO 3's request_valid); clk_core hold -35.1 / -37.3 / -41.1 ps at SS / TT /
-  FF on 12 / 15 / 126 endpoints, all scan links from a destination multiplexer or a launch register
-  into an ingress FIFO entry, which the change's repair had met on the first route's extraction;
-  slew over 0.32 ns at 226 / 80 / 117 pins at SS / TT / FF (worst 0.382 ns).
+  FF on 12 / 15 / 126 endpoints; the five reported paths are scan links from a destination
+  multiplexer or a launch register into an ingress FIFO entry, where the change's own check after
+  its repair read no hold miss at SS or FF; slew over 0.32 ns at 226 / 80 / 117 pins at SS / TT /
+  FF (worst 0.382 ns).
 * Flat timing reads the shift hold from scan_in[3] into lane 0's chain head at -136.9 ps at SS (86
   endpoints; run r29: -173 ps). The lanes' views now carry their scan inputs' hold checks and the
   top's shift stage pads for them (8,106 hold buffers), but in shift a lane's vault-side registers
   take the scan clock from the lane's clk_core pin through the lane's own clock multiplexer, while
   the view, written from the functional constraints, counts that check from the vclk pin. A view
-  written from the shift constraints, read by the top's shift stage, is the next step.
+  written from the shift constraints, read by the top's shift stage, is the next step (a probe view
+  asks 178.6 ps at SS on scan_in[3] against the clk_core pin, run r30's record).
 * The top's clock tree, extracted (run r30): clk_core through the lanes reaches 761.2 ps at SS (595
   allowed) with 169.3 ps of skew (100 allowed; 119.1 ps at FF), and the lanes' core-edge registers
   sit -33.0 to +42.2 ps from the top's boundary registers at SS (10 allowed). The clock-tree stage's
