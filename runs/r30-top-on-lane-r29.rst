@@ -22,7 +22,8 @@ pin). The three view sessions took 103 s.
 removes every wire and routes the whole top again on its guides, so the first route only serves the
 extraction that the change repairs against. ``-droute_end_iter 2`` gave three passes (0 to 2), 64
 minutes against run r29's 77 for six; the saving is smaller than expected, since the first passes
-take most of the time. With ``TOP_HOLD_ECO=0`` the route keeps six.
+take most of the time. With ``TOP_HOLD_ECO=0`` the route keeps ``-droute_end_iter 6``. The stage's comment
+(``flow/elver_dre/route.tcl``) speaks of two passes; the router ran three.
 
 The top's stages
 ----------------

@@ -40,16 +40,16 @@ comes from the trunk, the vault inputs meet hold at every corner, and the lanes'
 hold checks of their scan inputs, so that the top's shift stage pads in front of each chain head.
 Run r30's sign-off run ends in SIGNOFF FAIL with 20 checks passed; drc and levels failed only on
 their pending rows, which had nothing left under them (DRC is clean on the drawn windows, run r29's
-M4.S.1 markers gone, and the top now reads a lane run that passes), and both rows went. Against run r29, setup at SS
-went from -29.8 ps on 4 endpoints to -6.9 ps on 1, clk_core hold from 1,091 failing endpoints at FF
-to 126 (worst -41.1 ps; the five reported paths are scan links into ingress FIFO entries) and slew from 2,177 pins to 226.
-The clock tree came out worse: clk_core through the lanes reaches 761.2 ps at SS with 169.3 ps of
-skew (run r29: 677.8 and 78.3), since the clock-tree stage's measuring route put two leaf roots
-about 125 ps late, which the real route does not show; one gated leaf net of ingress FIFO 7 breaks
-the clock slew limit (77.6 ps at TT); the hold-buffer share of the top is 11.98% (10% allowed).
-Routing (49 rule markers, 5 shorts), LVS (2 shorts), IR drop (2.5%) and size stay open. Every miss
-stands in `signoff/pending`. Figures come from the runs in `runs/index.rst`, each at the commit named
-there.
+M4.S.1 markers gone, and the top now reads a lane run that passes), and both rows went. Against run
+r29, setup at SS went from -29.8 ps on 4 endpoints to -6.9 ps on 1, clk_core hold from 1,091 failing
+endpoints at FF to 126 (worst -41.1 ps; the five reported paths are scan links into ingress FIFO
+entries) and slew from 2,177 pins to 226. The clock tree came out worse: clk_core through the lanes
+reaches 761.2 ps at SS with 169.3 ps of skew (run r29: 677.8 and 78.3), since the clock-tree stage's
+measuring route put two leaf roots about 125 ps late, which the real route does not show; one gated
+leaf net of ingress FIFO 7 breaks the clock slew limit (77.6 ps at TT); the hold-buffer share of the
+top is 11.98% (10% allowed). Routing (49 rule markers, 5 shorts), LVS (2 shorts), IR drop (2.5%) and
+size stay open. Every miss stands in `signoff/pending`. Figures come from the runs in
+`runs/index.rst`, each at the commit named there.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -74,7 +74,7 @@ there.
 | router and DRC markers | 0 | lane: 0 router markers after eight passes, DRC (258 rules) and LVS clean in the sign-off run (r29); top: 49 router markers after seven passes, 49 rule markers with 5 shorts by the sign-off run, DRC clean in 390 windows (r30) | r29, r30 |
 | scan shift | every chain | the lane's 8 chains, longest 1,238 flops, 1,302 cycles (r29), and the top's 68 chains, longest 5,341 flops, 5,405 cycles (r30), on the final netlists | r29, r30 |
 | four-state control outputs after reset | none unknown | 30 of 30 (top) and 14 of 14 (lane), RTL and synthesized | CI of r15, `make four-state` |
-| CI on a clean clone | about 20 min | 21 min 3 s on a fresh clone of 51212f9 (`.ci/run`, empty home, "ci: 7 passed, 0 failed"); 20 min 44 s on 4f71ca1; the later commit changes this file only | r29 |
+| CI on a clean clone | about 20 min | 22 min 21 s on a fresh clone of 96e8ac3 (`.ci/run`, empty home, "ci: 7 passed, 0 failed"); 20 min 57 s on b94c404 and 19 min 32 s on 94875fd; the later commit changes this file and the run r30 record only | r30 |
 
 ### RTL freeze
 
@@ -188,7 +188,7 @@ for `make model`. Nothing else is downloaded.
 | `make checks` | the project's own checks on the routed levels: floorplan and scan, clocks, scan shift, four-state, flat timing, hold summary, hold-buffer and SLVT shares and utilization, the writer proof |
 | `make lint`, `make bench`, `make model`, `make formal` | Verilator lint, lock, design and bench checks of both levels, the Murphi models, the writer proof |
 | `make lane-gds`, `make lane-views` | the lane through synthesis, floorplan, power grid, placement and scan, clock tree, shift hold repair, global and detailed routing, the change after routing (surplus vault-input hold cells out, chain-head delay cells and port buffers in, the lane routed again on its guides) and the clock-slew swap, the final database and its GDS; then its LEF and one Liberty view per corner |
-| `make top-place`, `make top-route` | the top through placement, and through its clock trunk, boundary balance, shift hold repair, global and detailed routing, and the slew, setup and hold change after routing with the design routed again on the first route's guides (`TOP_HOLD_ECO=0` leaves the change out) |
+| `make top-place`, `make top-route` | the top through placement, and through its clock trunk, boundary balance, shift hold repair, global and detailed routing, and the slew, setup and hold change after routing with the design routed again on the first route's guides (`TOP_HOLD_ECO=0` leaves the change out and runs the first route with `-droute_end_iter 6` instead of 2) |
 | `make lane-check`, `make top-check`, `make lane-clocks` | the floorplan and scan check, the insertion and skew report |
 | `make scan-shift`, `make four-state`, `make flat-timing`, `make hold-summary`, `make area-report` | the own checks one by one |
 
