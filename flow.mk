@@ -130,7 +130,7 @@ top-place: top-pdn
 	$(call hashed_stage,elver_dre,4_place,$(TOP_BUILD)/4_place.odb,$(TOP_BUILD)/stamps/3_pdn $(TOP_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/place.tcl $(FLOW_TCL)/scan.tcl $(FLOW_ROOT)/flow/elver_dre/place.tcl,run-top-place)
 
 top-cts: top-place
-	$(call hashed_stage,elver_dre,5_cts,$(TOP_BUILD)/5_cts.odb,$(TOP_BUILD)/stamps/4_place $(LANE_VIEWS) $(TOP_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_ROOT)/flow/elver_dre/cts.tcl $(FLOW_ROOT)/flow/elver_dre/cts_groups.tcl $(FLOW_TCL)/lane_taps.tcl,run-top-cts)
+	$(call hashed_stage,elver_dre,5_cts,$(TOP_BUILD)/5_cts.odb $(TOP_BUILD)/5_cts.offsets,$(TOP_BUILD)/stamps/4_place $(LANE_VIEWS) $(TOP_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_ROOT)/flow/elver_dre/cts.tcl $(FLOW_ROOT)/flow/elver_dre/cts_groups.tcl $(FLOW_TCL)/lane_taps.tcl,run-top-cts)
 
 top-balance: top-cts
 	$(call hashed_stage,elver_dre,5_balance,$(TOP_BUILD)/5_balance.odb,$(TOP_BUILD)/stamps/5_cts $(LANE_VIEWS) $(TOP_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/edge.tcl $(FLOW_TCL)/balance.tcl,run-top-balance)

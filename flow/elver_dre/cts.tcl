@@ -603,5 +603,119 @@ while {$idle > 0} {
 }
 puts "Registers over $far_limit um from their leaf: $far_count; $far_moved moved to a nearer leaf, the rest in $far_groups fed groups; $removed idle leaf buffers removed"
 
+# Wide nets of the tree builder split in two
+# The tree builder gave leaf root 4, in the spine's crowded middle, two nets that each fed 14 and
+# 16 leaf buffers over 42 by 24 um; routed as chains, their far loads sat 2.4 kOhm from the driver
+# and took 52 and 61 ps of wire at SS with 178 to 207 ps of slew, where a net of 12 loads over the
+# same area took 14 ps (run r31's extraction). Those late leaves were the launch side of run r31's
+# worst setup path, made the group late on the route, and were later still at FF. A leaf of 22
+# registers spread over 48 by 18 um gave 102.1 ps of clock slew at TT (run r31's sign-off). So a
+# net of the tree builder that feeds more than split_loads clock buffers or clock gates, or one
+# that clocks registers spread over more than split_span um (half perimeter), is split: its loads
+# are cut in two halves along the longer side, a copy of its driver on the same input feeds the
+# second half from that half's centre, and the driver moves to the first half's centre. Both
+# halves are checked again, and so is the input net once it is the tree builder's.
+set split_loads 8
+set split_span 50.0
+set split_count 0
+proc load_box {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+proc centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [centre [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+proc move_centre {inst x y} {
+  global dbu
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+}
+set pending {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend pending $output
+    }
+  }
+}
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set driver [[$net getFirstOutput] getInst]
+  set loads {}
+  set gate_loads 0
+  set register_loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lappend loads $iterm
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {[string match BUF* $master_name] || [string match ICG* $master_name]} {
+      incr gate_loads
+    } elseif {[regexp {^(SDF|DFF)} $master_name]} {
+      incr register_loads
+    }
+  }
+  if {[llength $loads] < 2} {
+    continue
+  }
+  lassign [load_box $loads] x0 y0 x1 y1
+  set span [expr {($x1 - $x0) + ($y1 - $y0)}]
+  if {$gate_loads <= $split_loads && !($register_loads > 0 && $span > $split_span)} {
+    continue
+  }
+  # Halves along the longer side
+  set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 0 : 1}]
+  set keyed {}
+  foreach iterm $loads {
+    lappend keyed [list [lindex [centre [$iterm getInst]] $axis] $iterm]
+  }
+  set sorted {}
+  foreach pair [lsort -real -index 0 $keyed] {
+    lappend sorted [lindex $pair 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  set first [lrange $sorted 0 [expr {$half - 1}]]
+  set second [lrange $sorted $half end]
+  set input [[$driver findITerm A] getNet]
+  set name [$driver getName]_split_$split_count
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  set new_net [odb::dbNet_create $block ${name}_net]
+  $new_net setSigType CLOCK
+  [$copy findITerm A] connect $input
+  [$copy findITerm Y] connect $new_net
+  foreach iterm $second {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  move_centre $copy {*}[centroid $second]
+  move_centre $driver {*}[centroid $first]
+  incr split_count
+  puts [format "Split %s: %d loads (%d buffers or gates, %d registers) over %.1f um, %d and %d" \
+    [$net getName] [llength $loads] $gate_loads $register_loads $span [llength $first] [llength $second]]
+  lappend pending $net $new_net
+  set input_driver [$input getFirstOutput]
+  if {$input_driver ne "NULL" && [string match clkbuf_* [[$input_driver getInst] getName]]} {
+    lappend pending $input
+  }
+}
+puts "Wide tree nets split: $split_count"
+
 # Balance the groups, hang the macros and lanes, and repair
 source [file join [file dirname [info script]] cts_groups.tcl]

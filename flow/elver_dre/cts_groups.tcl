@@ -125,13 +125,13 @@ read_sdc_strict $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Mean SS clock arrival of some clock pins, in ps
+# Mean clock arrival of some clock pins at a corner, in ps
 # The arrival paths exist only after a timing update, which the slack query forces.
-proc mean_arrival {pins} {
+proc mean_arrival {pins {corner SS}} {
   sta::worst_slack_cmd max
   set total 0.0
   foreach pin $pins {
-    set total [expr {$total + 1e12 * [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core SS]}]
+    set total [expr {$total + 1e12 * [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core $corner]}]
   }
   return [expr {$total / [llength $pins]}]
 }
@@ -195,19 +195,36 @@ foreach root $leaf_roots {
 foreach root $gate_roots {
   dict set groups [$root getName] [list [$root findITerm A] [gated_registers_below [[$root findITerm Y] getNet]]]
 }
-# Each group's mean arrival on placement estimates, plus its global-route offset once measured
-set route_offsets {}
-proc group_means {} {
+# Each group's mean arrival at a corner on placement estimates, plus its global-route offset at
+# that corner once measured
+set route_offsets {SS {} FF {}}
+proc group_means {{corner SS}} {
   global groups route_offsets
   set means {}
   dict for {name group} $groups {
     set offset 0.0
-    if {[dict exists $route_offsets $name]} {
-      set offset [dict get $route_offsets $name]
+    if {[dict exists $route_offsets $corner $name]} {
+      set offset [dict get $route_offsets $corner $name]
     }
-    dict set means $name [expr {[mean_arrival [lindex $group 1]] + $offset}]
+    dict set means $name [expr {[mean_arrival [lindex $group 1] $corner] + $offset}]
   }
   return $means
+}
+
+# Each group's mean of its SS and FF arrivals, which the balance evens out
+# Balanced at SS alone, the groups whose trunk branches are long wires ran later at FF than those
+# whose delay is mostly buffers: on run r31's first route, the groups' FF arrivals less 0.69 times
+# their SS arrivals spread over 31 ps, the leaf roots 4 to 7 the latest, and the change after
+# routing found -107.3 ps of hold at FF on 1,368 endpoints. The mean of the two corners splits
+# that between setup at SS and hold at FF.
+proc group_blends {} {
+  set slow [group_means SS]
+  set fast [group_means FF]
+  set blends {}
+  dict for {name mean} $slow {
+    dict set blends $name [expr {($mean + [dict get $fast $name]) / 2.0}]
+  }
+  return $blends
 }
 
 # Hang the lanes on the trunk before the groups are balanced, so that the balance counts
@@ -237,7 +254,20 @@ source [file join $flow_dir scripts lane_taps.tcl]
 # and its extraction).
 detailed_placement
 estimate_parasitics -placement
-set placed_means [group_means]
+set placed_means [group_means SS]
+set placed_fast [group_means FF]
+# The lanes' clock pins, measured the same way for the balance stage
+proc lane_pin_arrivals {corner} {
+  global lane_pins
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach iterm $lane_pins {
+    set lane [[$iterm getInst] getName]
+    dict set arrivals $lane [expr {1e12 * [dict get [::clock_arrival::at_vertex [lindex [[get_pins $lane/clk_core] vertices] 0] rise] clk_core $corner]}]
+  }
+  return $arrivals
+}
+set placed_lanes [dict create SS [lane_pin_arrivals SS] FF [lane_pin_arrivals FF]]
 # Reserves: a tenth of M4 to M7 (the global-route stage's, flow/elver_dre/grt.tcl)
 # With a quarter of M4 to M7 held back, as on the lane, the spine's horizontal layers ran short
 # once the tree stood: on run r28's placement this route overflowed at the lanes' corners by the
@@ -257,29 +287,83 @@ file mkdir $report_dir
 global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file [file join $report_dir 5_cts_congestion.rpt]
 estimate_parasitics -global_routing
-set routed_means [group_means]
+set routed_means [group_means SS]
+set routed_fast [group_means FF]
+set routed_lanes [dict create SS [lane_pin_arrivals SS] FF [lane_pin_arrivals FF]]
 estimate_parasitics -placement
 dict for {name mean} $placed_means {
-  dict set route_offsets $name [expr {[dict get $routed_means $name] - $mean}]
-  puts [format "  %-24s %7.1f ps placed, %7.1f ps routed, offset %+.1f ps" $name $mean \
-    [dict get $routed_means $name] [dict get $route_offsets $name]]
+  dict set route_offsets SS $name [expr {[dict get $routed_means $name] - $mean}]
+  dict set route_offsets FF $name [expr {[dict get $routed_fast $name] - [dict get $placed_fast $name]}]
+  puts [format "  %-24s %7.1f / %7.1f ps placed at SS / FF, %7.1f / %7.1f ps routed, offset %+.1f / %+.1f ps" \
+    $name $mean [dict get $placed_fast $name] [dict get $routed_means $name] [dict get $routed_fast $name] \
+    [dict get $route_offsets SS $name] [dict get $route_offsets FF $name]]
 }
+# The offsets go to the balance stage, which aims the lanes at the top's boundary registers
+set offsets_file [open [file join $build_dir 5_cts.offsets] w]
+puts $offsets_file "# Global-route offsets of the clock-tree stage's measuring route, ps (routed less placed)"
+dict for {name mean} $placed_means {
+  puts $offsets_file [format "group %s %.2f %.2f" $name [dict get $route_offsets SS $name] [dict get $route_offsets FF $name]]
+}
+foreach iterm $lane_pins {
+  set lane [[$iterm getInst] getName]
+  set lane_offsets {}
+  foreach corner {SS FF} {
+    lappend lane_offsets [expr {[dict get $routed_lanes $corner $lane] - [dict get $placed_lanes $corner $lane]}]
+  }
+  puts $offsets_file [format "lane %s %.2f %.2f" $lane {*}$lane_offsets]
+  puts [format "  %-24s lane clock pin offset %+.1f / %+.1f ps at SS / FF" $lane {*}$lane_offsets]
+}
+close $offsets_file
 
-set means [group_means]
+set means [group_blends]
 set target [tcl::mathfunc::max {*}[dict values $means]]
-puts [format "Groups before balance: %.1f to %.1f ps at SS" [tcl::mathfunc::min {*}[dict values $means]] $target]
-# A lane that no trunk net reaches in time needs the groups at least its lateness after the latest
-# placement estimate, on which the lanes' pins were aimed. Added to the latest routed mean instead,
-# the lateness counted twice: run r30's groups aimed at 743.0 ps, 61.5 ps after the latest routed
-# mean, where the latest lane needed 635.4.
-set lane_mark [expr {[tcl::mathfunc::max {*}[dict values $placed_means]] + $lane_late}]
-if {$lane_late > 0 && $lane_mark > $target} {
+puts [format "Groups before balance: %.1f to %.1f ps, mean of SS and FF" [tcl::mathfunc::min {*}[dict values $means]] $target]
+# A lane that no trunk net reaches in time needs the groups at least its core edge after them,
+# which the balance stage cannot bring forward. The floor is taken from the lanes' clock pins on
+# the measuring route, plus the lane's core-edge time at each corner (its views' arrival files)
+# and a margin. Taken from the placement model of the lane's landing instead, lanes 3 and 7 read
+# 66.5 ps late at SS, while the route put their pins 48.3 ps earlier than their placement
+# estimates, and the groups aimed at 558.5 ps (mean of SS and FF), about 65 ps of insertion more
+# than the lanes need (run r32's first start). Added to the latest routed mean, the lateness
+# counted twice (run r30: 743.0 ps at SS where 681.5 would have served).
+set lane_edges {}
+foreach corner {SS FF} {
+  set arrival_file [open [file join [file dirname $build_dir] vault_lane vault_lane_$corner.arrival]]
+  foreach line [split [read $arrival_file] "\n"] {
+    if {[regexp {^edge_mean ([-0-9.]+)$} $line -> edge]} {
+      dict set lane_edges $corner $edge
+    }
+  }
+  close $arrival_file
+  if {![dict exists $lane_edges $corner]} {
+    error "no edge_mean in the lane's $corner arrival file"
+  }
+}
+set lane_margin 10.0
+set lane_mark 0.0
+foreach iterm $lane_pins {
+  set lane [[$iterm getInst] getName]
+  set edge_time [expr {([dict get $routed_lanes SS $lane] + [dict get $lane_edges SS] \
+    + [dict get $routed_lanes FF $lane] + [dict get $lane_edges FF]) / 2.0}]
+  puts [format "  %-24s core edge on the route at %.1f / %.1f ps at SS / FF, mean %.1f ps" $lane \
+    [expr {[dict get $routed_lanes SS $lane] + [dict get $lane_edges SS]}] \
+    [expr {[dict get $routed_lanes FF $lane] + [dict get $lane_edges FF]}] $edge_time]
+  set lane_mark [expr {max($lane_mark, $edge_time + $lane_margin)}]
+}
+if {$lane_mark > $target} {
   set target $lane_mark
-  puts [format "Groups aim at %.1f ps at SS, %.1f ps after the latest placement estimate, for the latest lane" $target $lane_late]
+  puts [format "Groups aim at %.1f ps (mean of SS and FF), %.1f ps after the latest lane's core edge on the route" $target $lane_margin]
 }
-dict for {name mean} $means {
-  puts [format "  %-24s %7.1f ps, %d registers" $name $mean [llength [lindex [dict get $groups $name] 1]]]
+proc print_groups {} {
+  global groups
+  set slow [group_means SS]
+  set fast [group_means FF]
+  dict for {name mean} $slow {
+    puts [format "  %-24s %7.1f ps at SS, %7.1f ps at FF, mean %7.1f ps, %d registers" $name $mean [dict get $fast $name] \
+      [expr {($mean + [dict get $fast $name]) / 2.0}] [llength [lindex [dict get $groups $name] 1]]]
+  }
 }
+print_groups
 
 # Delay of each buffer size ahead of a group root, measured on the earliest group
 set delay_masters {}
@@ -298,8 +382,8 @@ set delays {}
 foreach master $delay_masters {
   $buffer swapMaster $master
   estimate_parasitics -placement
-  dict set delays $master [expr {[mean_arrival $pins] - [dict get $means $earliest]}]
-  puts [format "  %s ahead of %s: %.1f ps" [$master getName] $earliest [dict get $delays $master]]
+  dict set delays $master [expr {[dict get [group_blends] $earliest] - [dict get $means $earliest]}]
+  puts [format "  %s ahead of %s: %.1f ps, mean of SS and FF" [$master getName] $earliest [dict get $delays $master]]
 }
 set smallest [tcl::mathfunc::min {*}[dict values $delays]]
 set trial_master ""
@@ -310,7 +394,7 @@ dict for {master delay} $delays {
 }
 $buffer swapMaster $trial_master
 estimate_parasitics -placement
-set means [group_means]
+set means [group_blends]
 
 # Fill each group's shortfall with buffers, largest first, in rounds until none is added (at
 # most four)
@@ -335,16 +419,14 @@ for {set round 1} {$round <= 4} {incr round} {
     }
   }
   estimate_parasitics -placement
-  set means [group_means]
-  puts [format "Groups after round %d: %.1f to %.1f ps at SS, %d buffers added" $round \
+  set means [group_blends]
+  puts [format "Groups after round %d: %.1f to %.1f ps, mean of SS and FF, %d buffers added" $round \
     [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $added]
   if {$added == 0} {
     break
   }
 }
-dict for {name mean} $means {
-  puts [format "  %-24s %7.1f ps, %d registers" $name $mean [llength [lindex [dict get $groups $name] 1]]]
-}
+print_groups
 
 # Repair setup only
 # Hold waits for the balance stage: with the lanes still early here, the first run repaired

@@ -18,27 +18,89 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
-# Core-edge arrival of the lane's registers after its clock pin, from the lane's routed views
+# Core-edge arrival of the lane's registers after its clock pin at SS and FF, from the lane's
+# routed views
 set lane_dir [file join [file dirname $build_dir] vault_lane]
-set arrival_file [open [file join $lane_dir vault_lane_SS.arrival]]
-set lane_edge ""
-foreach line [split [read $arrival_file] "\n"] {
-  regexp {^edge_mean ([-0-9.]+)$} $line -> lane_edge
-}
-close $arrival_file
-if {$lane_edge eq ""} {
-  error "no edge_mean in the lane's SS arrival file"
+set lane_edge {}
+foreach corner {SS FF} {
+  set arrival_file [open [file join $lane_dir vault_lane_$corner.arrival]]
+  foreach line [split [read $arrival_file] "\n"] {
+    if {[regexp {^edge_mean ([-0-9.]+)$} $line -> edge]} {
+      dict set lane_edge $corner $edge
+    }
+  }
+  close $arrival_file
+  if {![dict exists $lane_edge $corner]} {
+    error "no edge_mean in the lane's $corner arrival file"
+  }
 }
 
-# Mean SS clock arrival of some register clock pins, in ps
+# Global-route offsets of the clock-tree stage's measuring route: each group's and each lane clock
+# pin's routed arrival less its placement estimate, at SS and FF
+# On placement estimates alone the lanes' core edges stood -4.3 to +1.1 ps from the top's boundary
+# registers at SS, and extracted -20.8 to +37.4 ps (run r31): the clock-tree stage balances the
+# groups on their routed means, so a group that the route makes late has a placement estimate that
+# much early, and a lane aimed at that estimate came early by as much.
+set route_offsets {SS {} FF {}}
+set lane_pin_offsets {SS {} FF {}}
+set offsets_file [open [file join $build_dir 5_cts.offsets]]
+foreach line [split [read $offsets_file] "\n"] {
+  if {[regexp {^(group|lane) (\S+) ([-0-9.]+) ([-0-9.]+)$} $line -> kind name slow fast]} {
+    if {$kind eq "group"} {
+      dict set route_offsets SS $name $slow
+      dict set route_offsets FF $name $fast
+    } else {
+      dict set lane_pin_offsets SS $name $slow
+      dict set lane_pin_offsets FF $name $fast
+    }
+  } elseif {$line ne "" && ![string match "#*" $line]} {
+    error "unparsed line in 5_cts.offsets: $line"
+  }
+}
+close $offsets_file
+if {[dict size [dict get $route_offsets SS]] != 16 || [dict size [dict get $lane_pin_offsets SS]] != 8} {
+  error "5_cts.offsets holds [dict size [dict get $route_offsets SS]] groups and [dict size [dict get $lane_pin_offsets SS]] lanes, not 16 and 8"
+}
+
+# The group root above a register's clock pin, through the tree's buffers and clock gates
+proc group_of {register} {
+  set net [[$register findITerm CLK] getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[regexp {^clk_(leaf|gate)_root_[0-9]+$} [$inst getName]]} {
+      return [$inst getName]
+    }
+    set master_name [[$inst getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match BUF* $master_name]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Mean clock arrival of some register clock pins at a corner, each with its group's route offset,
+# in ps; pins is a list of pin and group pairs
 # The arrival paths exist only after a timing update, which the slack query forces.
-proc mean_arrival {pins} {
+proc mean_arrival {pins corner} {
+  global route_offsets
   sta::worst_slack_cmd max
   set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + 1e12 * [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core SS]}]
+  foreach {pin group} $pins {
+    set offset 0.0
+    if {$group ne ""} {
+      set offset [dict get $route_offsets $corner $group]
+    }
+    set total [expr {$total + $offset + 1e12 * [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core $corner]}]
   }
-  return [expr {$total / [llength $pins]}]
+  return [expr {$total / ([llength $pins] / 2)}]
 }
 
 # Top registers at each lane's core edge
@@ -51,11 +113,19 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[is_core_edge_pin [[$iterm getMTerm] getName]]} {
       foreach register [edge_registers [$iterm getNet] 4 [$iterm isOutputSignal]] {
-        dict set registers [$register getName] [get_pins "[$register getName]/CLK"]
+        dict set registers [$register getName] [list [get_pins "[$register getName]/CLK"] [group_of $register]]
       }
     }
   }
-  dict set lanes [$inst getName] [dict values $registers]
+  set pairs [concat {*}[dict values $registers]]
+  set unplaced 0
+  foreach {pin group} $pairs {
+    if {$group eq ""} {
+      incr unplaced
+    }
+  }
+  puts [format "%s: %d boundary registers, %d under no group root (no route offset)" [$inst getName] [dict size $registers] $unplaced]
+  dict set lanes [$inst getName] $pairs
 }
 
 # Delay each lane's clock pin until its core-edge registers meet the top's
@@ -70,16 +140,32 @@ foreach name {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_AS
 }
 set tolerance 4.0
 
-# Core edge of each lane less the top's boundary registers, in ps at SS
+# Arrival at a lane's clock pin at a corner with its route offset, in ps
+proc lane_pin_time {lane corner} {
+  global lane_pin_offsets
+  return [expr {[dict get $lane_pin_offsets $corner $lane] \
+    + 1e12 * [dict get [::clock_arrival::at_vertex [lindex [[get_pins $lane/clk_core] vertices] 0] rise] clk_core $corner]}]
+}
+
+# Core edge of each lane less the top's boundary registers, in ps: the mean of SS and FF
+# Balanced at SS alone, the top's boundary registers ran 26.8 to 48.0 ps after the lanes' core
+# edges at FF (run r31, extracted): the lane's own tree is buffers, which speed up more at FF than
+# the top's trunk wires. The mean of the two corners splits that between the corners.
 proc edge_offsets {} {
   global lanes lane_edge
   set offsets {}
   dict for {lane registers} $lanes {
-    set top_edge [mean_arrival $registers]
-    set pin_time [expr {1e12 * [dict get [::clock_arrival::at_vertex [lindex [[get_pins $lane/clk_core] vertices] 0] rise] clk_core SS]}]
-    dict set offsets $lane [expr {$pin_time + $lane_edge - $top_edge}]
-    puts [format "%s: %d top registers at %.1f ps, lane pin %.1f ps, core edge %+.1f ps from the top's" \
-      $lane [llength $registers] $top_edge $pin_time [dict get $offsets $lane]]
+    set corner_offsets {}
+    set text {}
+    foreach corner {SS FF} {
+      set top_edge [mean_arrival $registers $corner]
+      set pin_time [lane_pin_time $lane $corner]
+      set offset [expr {$pin_time + [dict get $lane_edge $corner] - $top_edge}]
+      lappend corner_offsets $offset
+      append text [format ", %s: top %.1f ps, pin %.1f ps, core edge %+.1f ps" $corner $top_edge $pin_time $offset]
+    }
+    dict set offsets $lane [expr {([lindex $corner_offsets 0] + [lindex $corner_offsets 1]) / 2.0}]
+    puts [format "%s: %d top registers%s, mean %+.1f ps" $lane [expr {[llength $registers] / 2}] $text [dict get $offsets $lane]]
   }
   return $offsets
 }
@@ -113,16 +199,16 @@ dict for {lane offset} $offsets {
 }
 set delays {}
 if {[dict get $offsets $earliest] < -$tolerance} {
-  set clock_pin [get_pins $earliest/clk_core]
-  set before [expr {1e12 * [dict get [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise] clk_core SS]}]
+  sta::worst_slack_cmd max
+  set before [expr {([lane_pin_time $earliest SS] + [lane_pin_time $earliest FF]) / 2.0}]
   set buffer [delay_lane $earliest [lindex $delay_masters 0]]
   foreach master $delay_masters {
     $buffer swapMaster $master
     estimate_parasitics -placement
     sta::worst_slack_cmd max
-    set after [expr {1e12 * [dict get [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise] clk_core SS]}]
+    set after [expr {([lane_pin_time $earliest SS] + [lane_pin_time $earliest FF]) / 2.0}]
     dict set delays $master [expr {$after - $before}]
-    puts [format "  %s ahead of %s: %.1f ps" [$master getName] $earliest [dict get $delays $master]]
+    puts [format "  %s ahead of %s: %.1f ps, mean of SS and FF" [$master getName] $earliest [dict get $delays $master]]
   }
   # Keep the trial buffer at the size that fits the earliest lane's shortfall best
   set shortfall [expr {-[dict get $offsets $earliest]}]
