@@ -156,9 +156,11 @@ puts "Removed $removed filler and decap cells"
 # route's estimates, and extraction read -38.1 ps at SS on the destination multiplexers' select
 # wires (run r22). Should the resizer stop on a router error, what it has changed stays.
 # Slew first: extraction read 1,990 pins over the 320 ps limit at SS, up to 540 ps at the
-# destination multiplexers' inputs (sign-off run on run r23).
+# destination multiplexers' inputs (sign-off run on run r23). Repaired to the limit itself, 381
+# pins were over it again at SS after the new route (up to 373 ps, run r31's sign-off), so the
+# repair aims 10% under it.
 global_route -start_incremental
-if {[catch {repair_design -verbose} message]} {
+if {[catch {repair_design -slew_margin 10 -verbose} message]} {
   puts "Slew and capacitance repair stopped: $message"
 }
 if {[catch {repair_timing -setup -setup_margin 10 -verbose} message]} {
