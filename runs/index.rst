@@ -349,3 +349,13 @@ um2 of placed standard cells. A dash means the stage that gives the figure was n
      - 0 (global route; measuring route on the legalized tree 0 after 13 extra iterations)
      - 3 router markers after seven passes, no short; DRC M4.S.1 at 2 places; LVS passes
      - 14,474 um2 of top cells, 106,016 cells; hold buffers 12.74%
+   * - r32 (top)
+     - d8cea58
+     - elver_dre, ``make -f flow.mk top-gds top-route-image NUM_CORES=10`` from the clock-tree stage on the lane of r29 (wide tree nets split, clock balanced on the mean of SS and FF), the change after routing on, in the main checkout, then ``signoff run`` whole
+     - GDS and whole sign-off run
+     - -80.4 (top clk_core, extracted, SS; 8 endpoints)
+     - -208.6
+     - -21.9 FF on 31 endpoints, -15.6 SS on 11 (clk_core); flat func hold -21.95 FF (was -28.80)
+     - 0 (global route)
+     - 5 router markers after seven passes, one a short; LVS 1 short; DRC M4.AUX.3 and M4.S.1 at 2 places each
+     - 14,178 um2 of top cells, 101,594 cells; hold buffers 10.51%

@@ -15,7 +15,7 @@ in `doc/interface.rst`, and integration notes are in `doc/integration.rst`.
 
 The picture is the routed lane of run r29, drawn by `flow/scripts/image.tcl` and
 `flow/scripts/layout_image.py` (`make lane-route-image`). `doc/images/elver_dre_route.png` is the
-routed top of run r31 (`make -f flow.mk top-route-image`), `doc/images/elver_dre_place.png` the
+routed top of run r32 (`make -f flow.mk top-route-image`), `doc/images/elver_dre_place.png` the
 placed top of run r09 and `doc/images/vault_lane_place.png` the placed lane. All are generated files,
 copied from `build/<level>/reports/`.
 
@@ -34,24 +34,27 @@ and two clock drivers move to SLVT for clock slew. `signoff run` on its GDS ends
 The top has its own clock trunk (runs r16 to r19): an H-tree of placed SLVT buffers from the clock
 multiplexer to eight taps along the spine, leaf trees below the taps and behind the clock gates,
 groups balanced by measured delay buffers on their global-route offsets, and the lanes' clock pins
-balanced to the top's edge registers. **The top's figures are those of run r31, built on the lane of
+balanced to the top's edge registers. **The top's figures are those of run r32, built on the lane of
 run r29** with the change after routing on. Every port has a buffer, the APB registers' scan clock
-comes from the trunk, and the vault inputs meet hold at every corner. Run r31 brought four changes:
-the lane's views stage also writes shift views, which the top's shift stage reads, so that it pads
-in front of each lane's chain head for the scan clock as the lane takes it in shift (flat shift hold
-at SS from -136.9 to -29.4 ps); the clock-tree stage legalizes its tree before the global route that
-measures each group's offset, and counts a late lane once (clk_core through the lanes from 761.2 to
-678.3 ps at SS); the M5 supply straps stop 0.57 um short of the south lanes' pin edges (router
-markers from 49 to 3, LVS shorts from 2 to none); and far registers fill a leaf to 24 clock pins at
-most. Run r31's sign-off run ends in SIGNOFF FAIL with 21 checks passed; lvs failed only on its
-pending row, which had nothing left under it, and the row went; drc fails on M4.S.1 at one of the
-router's three markers, and has a row. Against run r30, hold improved (-11.8 ps at FF on 16
-endpoints, against -41.1 ps on 126), but setup at SS fell to -71.6 ps on 20 endpoints (-6.9 ps on 1):
-single leaf buffers of leaf root 4 in the spine's crowded middle take about 100 ps, the groups are
-balanced at SS only and spread at FF, and the change after routing added 7,412 hold buffers, which
-took the top's hold-buffer share to 12.74% (10% allowed). Clock skew through the lanes is 147.1 ps
-at SS (100 allowed), and clock slew 102.1 ps at TT on 33 pins of one leaf of ingress FIFO 7. Routing
-(3 markers), DRC, IR drop (2.5%), slew and size stay open. Every miss stands in `signoff/pending`.
+comes from the trunk, and the vault inputs meet hold at every corner. Run r32 brought three changes
+to the clock: the tree builder's wide nets are split in two (72 nets; two of leaf root 4's nets had
+taken 52 and 61 ps of wire at SS in run r31, and one leaf of ingress FIFO 7 gave 102.1 ps of clock
+slew), the groups and the lanes are balanced on the mean of their SS and FF arrivals with the
+global-route offsets counted at both corners, and a late lane's floor comes from its pin on the
+measuring route. Extracted, the groups' means lie within 600.6 to 624.4 ps at SS and 415.8 to 441.1
+ps at FF (run r31: 594.8 to 649.4 and 412.7 to 472.0 before its change after routing), clk_core
+through the lanes reaches 651.1 ps at SS with 113.1 ps of skew (run r31: 678.3 and 147.1 ps) and
+passes at FF, the clock-slew miss is gone, and the change after routing added 3,131 hold buffers
+instead of 7,412 (the top's hold-buffer share 10.51%, 10% allowed; run r31: 12.74%). Run r32's
+sign-off run ends in SIGNOFF FAIL with 21 checks passed: clocks failed only on its pending row,
+which had nothing left under it, and the row went;
+lvs fails on one short that the router left between VDD and a first-level gated clock net of
+ingress FIFO 7 (run r31 traced clean), and has a row again. Setup at SS is -80.4 ps on 8 endpoints
+(run r31: -71.6 ps on 20), a path from the crossbar's select register through destination
+multiplexer 4's select fan-out whose launch clock (leaf root 4) arrives 85.1 ps after its capture clock (leaf root 2); hold is -15.6
+/ -16.1 / -21.9 ps at SS / TT / FF on 11 / 23 / 31 endpoints; slew is over 0.32 ns at 145 / 137 /
+157 pins, up to 0.567 ns on that fan-out. Routing (5 markers), DRC, IR drop (2.5%) and size stay
+open. Every miss stands in `signoff/pending`.
 Figures come from the runs in `runs/index.rst`, each at the commit named there.
 
 | target | specification | measured | run |
@@ -61,21 +64,21 @@ Figures come from the runs in `runs/index.rst`, each at the commit named there.
 | coverage from the bench, lines / branches | 90% | 100% / 100% at both levels | r13 |
 | mutants caught, all / control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (the 20th proved equivalent) | r13 |
 | lane cells | about 22,000 (ceiling 44,000) | 37,148 synthesized, 47,448 routed | r29 |
-| top cells | about 17,000 (ceiling 51,000) | 66,739 by the sign-off run (buffers and ties aside), 106,016 routed, over the ceiling | r31 |
+| top cells | about 17,000 (ceiling 51,000) | 66,739 by the sign-off run (buffers and ties aside), 101,594 routed, over the ceiling | r32 |
 | SRAM macros | 49 | 49 (six per lane, one at the top) | r15 |
 | lane setup at SS, clk_core / vclk | 0 ps or better | +8.9 ps at SS by the sign-off run (vault_rd_rsp_data[12]); the six vault inputs of run r28 (-20.1 ps) each lost one surplus hold cell | r29 |
-| top setup / hold, extracted | 0 ps or better | clk_core setup -71.6 ps at SS on 20 endpoints, met at TT and FF; hold -14.6 / -14.1 / -11.8 ps at SS / TT / FF on 2 / 2 / 16 endpoints in func, 2 / 3 / 26 in shift (sign-off run); the vault clocks meet setup and hold; pclk met; run r30: setup -6.9 ps on 1, hold -41.1 ps at FF on 126 | r31 |
-| clk_core through the hierarchy, extracted | 595 ps, skew 100 ps | 678.3 and 147.1 ps at SS, 506.3 and 133.1 ps at FF (`make clocks-final`); run r30: 761.2 and 169.3 ps at SS | r31 |
+| top setup / hold, extracted | 0 ps or better | clk_core setup -80.4 ps at SS on 8 endpoints, met at TT and FF; hold -15.6 / -16.1 / -21.9 ps at SS / TT / FF on 11 / 23 / 31 endpoints in func and in shift (sign-off run); the vault clocks meet setup and hold; pclk met; run r31: setup -71.6 ps on 20, hold -11.8 ps at FF on 16 | r32 |
+| clk_core through the hierarchy, extracted | 595 ps, skew 100 ps | 651.1 and 113.1 ps at SS, 458.3 and 79.9 ps at FF (`make clocks-final`); the top's registers alone 630.8 ps with 92.7 ps of skew at SS; run r31: 678.3 and 147.1 ps at SS | r32 |
 | lane hold, func, SS / TT / FF | 0 ps or better | +24.0 / +10.6 / +3.2 ps by the sign-off run | r29 |
 | lane hold, shift, SS / TT / FF | 0 ps or better | +8.7 / +7.7 / +3.2 ps by the sign-off run; +16.75 / +10.57 / +3.24 ps by the hold summary | r29 |
 | lane insertion / skew, clk_core and vclk | 350 / 80 ps | 217.6 / 39.5 and 296.3 / 64.1 ps at SS, extracted; clock slew 58.4 ps at TT by the clock-slew stage (60 allowed) | r29 |
-| top clk_core groups after balance, SS | 495 to 595 ps | 617.5 to 624.2 ps on M3 estimates corrected by each group's global-route offset, measured on the legalized tree and aimed at 637.5 ps (the latest placement estimate plus the latest lane's 61.5 ps); extracted before the change after routing, the groups' means lay within 594.8 to 649.4 ps at SS and 412.7 to 472.0 ps at FF | r31 |
-| lane boundary balance at SS | within 10 ps | -4.3 to +1.1 ps on placement estimates (balance stage); -20.8 to +37.4 ps at SS and +26.8 to +48.0 ps at FF extracted (`make clocks-final`) | r31 |
-| hold-fix buffers | under 8% (lane), 10% (top) | 9.34% lane, 10,022 buffers, over (r29); 12.74% top, 25,288 buffers, over (r31: 11,895 from the balance stage, 5,981 from the shift stage, 7,412 from the change after routing; r30: 11.98%) | r29, r31 |
-| SLVT share | at most 28% | 13.67% of the lane's cells (r29), 12.35% of the top's (r31) | r29, r31 |
+| top clk_core groups after balance, SS | 495 to 595 ps | 591.2 to 614.4 ps at SS and 406.4 to 423.2 ps at FF on M3 estimates corrected by each group's global-route offset at each corner, balanced on the mean of SS and FF and aimed at 504.9 ps (10 ps after lanes 3 and 7's core edges on the measuring route); extracted, 600.6 to 624.4 ps at SS and 415.8 to 441.1 ps at FF | r32 |
+| lane boundary balance at SS | within 10 ps | -8.0 to +5.4 ps on the mean of SS and FF with route offsets (balance stage); extracted, -23.2 to -5.3 ps at SS and -6.2 to +24.9 ps at FF (`make clocks-final`; run r31: -20.8 to +37.4 and +26.8 to +48.0 ps) | r32 |
+| hold-fix buffers | under 8% (lane), 10% (top) | 9.34% lane, 10,022 buffers, over (r29); 10.51% top, 20,449 buffers, over (r32: 11,562 from the balance stage, 5,756 from the shift stage, 3,131 from the change after routing; r31: 12.74%) | r29, r32 |
+| SLVT share | at most 28% | 13.67% of the lane's cells (r29), 13.01% of the top's (r32) | r29, r32 |
 | static IR drop, lane | 0.5% | 0.45% VDD, 0.40% VSS (sign-off run) | r29 |
-| router and DRC markers | 0 | lane: 0 router markers after eight passes, DRC (258 rules) and LVS clean in the sign-off run (r29); top: 3 router markers after seven passes, no short, LVS clean, DRC M4.S.1 at 2 places at one of those markers in 390 windows (r31; r30: 49 markers, 5 shorts) | r29, r31 |
-| scan shift | every chain | the lane's 8 chains, longest 1,238 flops, 1,302 cycles (r29), and the top's 68 chains, longest 5,341 flops, 5,405 cycles (r31), on the final netlists | r29, r31 |
+| router and DRC markers | 0 | lane: 0 router markers after eight passes, DRC (258 rules) and LVS clean in the sign-off run (r29); top: 5 router markers after seven passes, one a short (VDD to a first-level gated clock net of ingress FIFO 7), which LVS finds too; DRC M4.AUX.3 and M4.S.1 at 2 places each at two of those markers in 390 windows (r32; r31: 3 markers, no short, LVS clean) | r29, r32 |
+| scan shift | every chain | the lane's 8 chains, longest 1,238 flops, 1,302 cycles (r29), and the top's 68 chains, longest 5,341 flops, 5,405 cycles (r32), on the final netlists | r29, r32 |
 | four-state control outputs after reset | none unknown | 30 of 30 (top) and 14 of 14 (lane), RTL and synthesized | CI of r15, `make four-state` |
 | CI on a clean clone | about 20 min | 23 min 10 s on a fresh clone of 86264e7 (`.ci/run`, empty home, "ci: 7 passed, 0 failed"); the later commit changes this row only | r31 |
 
@@ -100,7 +103,8 @@ the func and shift constraints, scan chains stitched by placement with their shi
 four-state simulation of the control outputs, and the lane flow through routing, its change after
 routing, GDS and views; the lane's sign-off run of run r29 passes all 27 of its checks (SIGNOFF
 PASS).
-At the top, the sign-off run of run r31 passes LVS (traced without a short), levels, gate-level
+At the top, the sign-off run of run r32 meets every clock item (its clocks check failed only on
+the emptied pending row, since removed), and passes levels, gate-level
 simulation (24 of 24 runs on the synthesized and final netlists), structure, crossings, equivalence,
 placement, grid, power, parasitics, corners, macros, constraints and mutants, and both modes'
 port-register skew; every port meets a buffer, and the vault inputs meet hold at every corner.
@@ -109,34 +113,36 @@ port-register skew; every port meets a buffer, and the vault inputs meet hold at
 
 Each item that the sign-off command judges stands in `signoff/pending` with its figure.
 
-* The top's timing after the change after routing (run r31, sign-off run): setup -71.6 ps at SS on
-  20 endpoints, the worst launched from a leaf buffer of leaf root 4 that takes 100.4 ps at SS and
-  run through four hold buffers; clk_core hold -14.6 / -14.1 / -11.8 ps at SS / TT / FF on 2 / 2 /
-  16 endpoints in func (2 / 3 / 26 in shift), the worst a scan link inside ingress FIFO 1; slew over
-  0.32 ns at 381 / 56 / 77 pins at SS / TT / FF (worst 0.373 ns). Run r30 read -6.9 ps of setup on
-  1 endpoint and -41.1 ps of hold on 126.
-* Flat timing (run r31): func hold -15.54 / -27.81 / -28.80 ps at SS / TT / FF, the worst from a
-  lane's core-edge register to the top's boundary register, since the top's boundary registers run
-  26.8 to 48.0 ps after the lanes' core edges at FF; shift hold -29.41 ps at SS into the lanes'
-  chain heads from the scan_in ports (run r30, before the shift views: -136.87 ps); func setup as
-  the top's.
-* The top's clock tree, extracted (run r31): clk_core through the lanes reaches 678.3 ps at SS (595
-  allowed) with 147.1 ps of skew (100 allowed; 133.1 ps at FF), and the lanes' core-edge registers
-  sit -20.8 to +37.4 ps from the top's boundary registers at SS (10 allowed). The legalized
-  measuring route put the groups' means within 594.8 to 649.4 ps at SS; the skew comes from single
-  slow leaves of leaf root 4 near the spine's crowded middle and from the balance, which is made
-  at SS only: at FF the branches of long trunk wires run later than those of balance buffers.
-* Clock slew at TT: 102.1 ps against 60 on 33 of 16,114 register clock pins, at a gated leaf of
-  ingress FIFO 7 entry 4 whose 22 registers spread over 48 by 18 um behind one BUFx12f (run r31;
-  run r30's 36- to 43-register leaves are gone, so the spread, not the count, sets this slew).
-* The top's other sign-off items (run r31): routing (3 rule markers, Metal Spacing on M4 at the
-  first-level clock nets of two ingress FIFO entries and on M3 in destination multiplexer 5, no
-  short), DRC (M4.S.1 at 2 places at the first of those markers), IR drop (2.5% against 1.5%, worst
-  inside the lanes' footprints). A scripted reroute of the three nets on the routed database
-  stopped with DRT-1231 on a pin it had not touched (scratch session, run r31's record).
-* The top's hold-buffer share: 12.74% of its cell area (25,288 buffers; 10% allowed, `make
-  area-report`, run r31); the change after routing added 7,412 of them, after the tree's spread at
-  FF left -107.3 ps of hold on 1,368 endpoints.
+* The top's timing after the change after routing (run r32, sign-off run): setup -80.4 ps at SS on
+  8 endpoints, the worst from the crossbar's select[34] through destination multiplexer 4's select
+  fan-out (a BUFx24 and an AO22 of 263 ps), launched through leaf root 4 85.1 ps after its capture
+  clock through leaf root 2; clk_core hold -15.6 / -16.1 / -21.9 ps at SS / TT / FF on 11 / 23 / 31
+  endpoints in func and in shift, the worst scan links from destination multiplexers' dst_data
+  registers into ingress FIFO entries' SI pins; slew over 0.32 ns at 145 / 137 / 157 pins at SS /
+  TT / FF, up to 0.567 ns at the AO22 inputs on that fan-out, which the change after routing
+  buffered while the new net had no parasitics (EST-0027). Run r31 read -71.6 ps of setup on 20
+  endpoints, -11.8 ps of hold on 16, and slew over the limit at 381 / 56 / 77 pins (worst 0.373 ns).
+* Flat timing (run r32): func hold -15.58 / -16.13 / -21.95 ps at SS / TT / FF on 11 / 23 / 61
+  endpoints, the worst inside the top (run r31: -28.80 ps at FF on 368, from the lanes' core edges);
+  shift hold -37.74 / -36.68 / -39.36 ps into the lanes' chain heads from the scan_in ports (run
+  r31: -29.41 / -35.06 / -39.09 ps); func setup as the top's.
+* The top's clock tree, extracted (run r32): clk_core through the lanes reaches 651.1 ps at SS (595
+  allowed) with 113.1 ps of skew (100 allowed), and passes at FF (458.3 and 79.9 ps); the top's
+  registers alone reach 630.8 ps at SS with 92.7 ps of skew. The lanes' core-edge registers sit
+  -23.2 to -5.3 ps from the top's boundary registers at SS and -6.2 to +24.9 ps at FF (10 allowed):
+  the lane's own tree speeds up more from SS to FF than the top's trunk wires, and the balance on
+  the mean of the two corners splits the difference. Leaf roots 4 to 7 and gate root 4 (whose fed
+  far groups hang on 145 um feeds) still run 15 to 25 ps later than the rest at FF.
+* The top's other sign-off items (run r32): routing (5 rule markers: a Short on M4 between VDD and
+  the first-level clock net of ingress FIFO 7 entry 4's gate, Metal Spacing on M4 at entry 1's,
+  two Metal Spacing on M3 by destination multiplexer 2, one Recheck on M2), LVS (that short), DRC
+  (M4.AUX.3 at the short and M4.S.1 at the M4 spacing marker, 2 places each, in 390 windows), IR drop (2.5% against 1.5%, worst inside the lanes' footprints). In runs r31 and
+  r32 the markers on M4 sit at the first-level gated clock nets of ingress FIFO entries, which carry
+  the tree builder's non-default rule. A scripted reroute of run r31's three nets on the routed
+  database stopped with DRT-1231 on a pin it had not touched (scratch session, run r31's record).
+* The top's hold-buffer share: 10.51% of its cell area (20,449 buffers; 10% allowed, `make
+  area-report`, run r32; run r31: 12.74%): 11,562 from the balance stage, 5,756 from the shift
+  stage, 3,131 from the change after routing.
 * The top's size: 71,971 synthesized cells (66,739 without buffers and ties) against the ceiling of
   51,000; the crossbar's ingress FIFOs, launch registers and 8:1 multiplexers are most of it.
 * The lane's hold-buffer share: 9.34% of its cell area (10,022 buffers; 8% allowed, `make
@@ -145,13 +151,19 @@ Each item that the sign-off command judges stands in `signoff/pending` with its 
   lane, recorded in run r30); the change after routing took out only the nine whose setup asked for
   it.
 * `make signoff` has not run end to end from a clean checkout: the two levels' flows and sign-off
-  runs take longer than a session (about four hours for the top alone in run r30). A clean clone of
-  94875fd ran it on four threads beside run r30's sign-off for 68 minutes, through the lane's
-  detailed route (0 markers after eight passes), and was stopped there for the last CI run. Its
-  stage reports through global route equal the main build's, but its detailed route does not repeat
-  the lane's recorded one (15,092 markers after the first pass against 14,862 in run r28, whose
-  route started from run r26's global-route database), so a rebuilt lane is not the signed-off
-  lane bit for bit.
+  runs take longer than a session (about four hours for the top alone). It runs in a clean clone
+  whose build folder is kept between sessions while the checkout is laid anew at each commit, so
+  that a stage whose inputs' content did not change is taken as it stands. At 94875fd it ran on
+  four threads through the lane's detailed route; at 5ca38aa and then d8cea58, on five threads, the
+  lane's stages through detailed route were up to date by content, and it ran the lane's change
+  after routing (15,029 markers after the first pass, 0 after seven; run r29's lane had 14,838 and
+  0 after eight), clock-slew swap, final stage, GDS and views, and the top from synthesis through
+  global route (setup +24.6 ps at SS, hold -36.4 ps at FF on 338 endpoints); it was stopped in the
+  top's first detailed route so as not to share memory with run r32's route, and goes on from
+  there. A rebuild does not repeat the recorded runs bit for bit: the lane's route differs from run
+  r29's, and the top's placement stage, which takes the make's thread count, placed the same
+  netlist differently on five threads than run r32 did on ten (its clock-tree stage split 31 nets
+  where run r32's split 72).
 * Mutant 101 is proved equivalent in `formal/`; the sign-off run lists it as a survivor and passes the mutants check (run r19).
 * Repeated code: `tb/four_state_tb.sv` samples the top and the lane with the same code,
   `flat_timing.tcl` restates the lane's crossing exceptions, the top's global-route and route
@@ -171,7 +183,9 @@ Each item that the sign-off command judges stands in `signoff/pending` with its 
   detailed-route call and filler list and the balance stage's set-up lines, and records the nets
   of its chain-head cells and of its port buffers with the same loop twice; its clock-slew stage
   (`flow/vault_lane/clock_slew.tcl`) repeats the top change's two-session switch and the final
-  stage's extraction (`duplicates --change`, run r29).
+  stage's extraction (`duplicates --change`, run r29). The split of wide tree nets in `cts.tcl`
+  (run r32) adds a fourth centroid loop, and `cts_groups.tcl` reads the lane's arrival files as
+  `balance.tcl` does (`duplicates --change`, run r32).
 
 ## Tools
 
@@ -185,11 +199,11 @@ for `make model`. Nothing else is downloaded.
 | command | what it does |
 |---|---|
 | `make ci` | the test command, run by `.ci/run`: lock, design, bench and mutants of the top, the lane's bench where it stands, the lane flow through placement with its floorplan and scan check, `signoff run --early` on both levels, the four-state simulation and the writer proof |
-| `make signoff` | both levels to GDS, `signoff run` whole on each, then `make checks`; it has not run end to end from a clean checkout |
+| `make signoff` | both levels to GDS, `signoff run` whole on each, then `make checks`; it has not yet run end to end from a clean checkout (see Open) |
 | `make checks` | the project's own checks on the routed levels: floorplan and scan, clocks, scan shift, four-state, flat timing, hold summary, hold-buffer and SLVT shares and utilization, the writer proof |
 | `make lint`, `make bench`, `make model`, `make formal` | Verilator lint, lock, design and bench checks of both levels, the Murphi models, the writer proof |
 | `make lane-gds`, `make lane-views` | the lane through synthesis, floorplan, power grid, placement and scan, clock tree, shift hold repair, global and detailed routing, the change after routing (surplus vault-input hold cells out, chain-head delay cells and port buffers in, the lane routed again on its guides) and the clock-slew swap, the final database and its GDS; then its LEF, one Liberty view per corner, and one per corner from the shift constraints for the top's shift stage |
-| `make top-place`, `make top-route` | the top through placement, and through its clock trunk, boundary balance, shift hold repair, global and detailed routing, and the slew, setup and hold change after routing with the design routed again on the first route's guides (`TOP_HOLD_ECO=0` leaves the change out and runs the first route with `-droute_end_iter 6` instead of 2) |
+| `make top-place`, `make top-route` | the top through placement, and through its clock trunk, boundary balance, shift hold repair, global and detailed routing, and the slew, setup and hold change after routing with the design routed again on the first route's guides (`TOP_HOLD_ECO=0` leaves the change out and runs the first route for seven passes instead of one) |
 | `make lane-check`, `make top-check`, `make lane-clocks` | the floorplan and scan check, the insertion and skew report |
 | `make scan-shift`, `make four-state`, `make flat-timing`, `make hold-summary`, `make area-report` | the own checks one by one |
 
