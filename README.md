@@ -80,7 +80,7 @@ Figures come from the runs in `runs/index.rst`, each at the commit named there.
 | router and DRC markers | 0 | lane: 0 router markers after eight passes, DRC (258 rules) and LVS clean in the sign-off run (r29); top: 5 router markers after seven passes, one a short (VDD to a first-level gated clock net of ingress FIFO 7), which LVS finds too; DRC M4.AUX.3 and M4.S.1 at 2 places each at two of those markers in 390 windows (r32; r31: 3 markers, no short, LVS clean) | r29, r32 |
 | scan shift | every chain | the lane's 8 chains, longest 1,238 flops, 1,302 cycles (r29), and the top's 68 chains, longest 5,341 flops, 5,405 cycles (r32), on the final netlists | r29, r32 |
 | four-state control outputs after reset | none unknown | 30 of 30 (top) and 14 of 14 (lane), RTL and synthesized | CI of r15, `make four-state` |
-| CI on a clean clone | about 20 min | 20 min 39 s on a fresh clone of 087ff7b (`.ci/run`, empty home, "ci: 7 passed, 0 failed"); the later commit changes this row only | r32 |
+| CI on a clean clone | about 20 min | 20 min 39 s on a fresh clone of 087ff7b (`.ci/run`, empty home, "ci: 7 passed, 0 failed"); the later commits change this row and the `make signoff` item under Open only | r32 |
 
 ### RTL freeze
 
@@ -159,8 +159,14 @@ Each item that the sign-off command judges stands in `signoff/pending` with its 
   after routing (15,029 markers after the first pass, 0 after seven; run r29's lane had 14,838 and
   0 after eight), clock-slew swap, final stage, GDS and views, and the top from synthesis through
   global route (setup +24.6 ps at SS, hold -36.4 ps at FF on 338 endpoints); it was stopped in the
-  top's first detailed route so as not to share memory with run r32's route, and goes on from
-  there. A rebuild does not repeat the recorded runs bit for bit: the lane's route differs from run
+  top's first detailed route so as not to share memory with run r32's route. Restarted at 7091c38,
+  it took the top through its routes (16 router markers after seven passes) to GDS, where the final
+  stage read setup +13.5 ps at SS and hold -25.2 ps at FF on 77 endpoints, and ran the lane's
+  sign-off run on its rebuilt lane: SIGNOFF FAIL with 26 checks passed, electrical failing on one
+  pin's slew at SS (0.3297 ns against 0.32 at the input of a chain-head delay cell that the lane's
+  change after routing adds), where run r29's lane passes all 27. The top's sign-off run and the
+  project's checks had not run by this commit. A rebuild does not repeat the
+  recorded runs bit for bit: the lane's route differs from run
   r29's, and the top's placement stage, which takes the make's thread count, placed the same
   netlist differently on five threads than run r32 did on ten (its clock-tree stage split 31 nets
   where run r32's split 72).
