@@ -1,5 +1,7 @@
 # Clock insertion and skew
 
+# Static timing here does not depend on the thread count: take the make's
+set ::kit_threads $::env(NUM_CORES)
 source [file join [file dirname [file normalize [info script]]] .. flow scripts kit.tcl]
 source [file join [file dirname [file normalize [info script]]] .. flow scripts edge.tcl]
 

@@ -1,5 +1,7 @@
 # Hold of one level and mode at every corner
 
+# Static timing here does not depend on the thread count: take the make's
+set ::kit_threads $::env(NUM_CORES)
 source [file join [file dirname [file normalize [info script]]] .. flow scripts kit.tcl]
 
 set mode $::env(MODE)

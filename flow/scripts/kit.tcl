@@ -7,7 +7,17 @@ set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 set repo_dir [file dirname $flow_dir]
 set netlist $::env(NETLIST)
 set sdc_file $::env(SDC_FILE)
-set_thread_count $::env(NUM_CORES)
+# Every flow stage runs on eight threads, whatever the make's NUM_CORES, so that a stage repeats
+# exactly: the placer's result follows its thread count (a rebuild of the top on five threads placed
+# the same netlist differently from run r32's on ten), and a stage's hash records its inputs, which
+# this file is one of, not the make's settings. The detailed routes and the lane's change after
+# routing pin their own counts. The project's check scripts (scripts/) set ::kit_threads from
+# NUM_CORES before they source this file, since their timing does not depend on it.
+if {[info exists ::kit_threads]} {
+  set_thread_count $::kit_threads
+} else {
+  set_thread_count 8
+}
 
 # Routing layers and site by level
 set site asap7sc7p5t
