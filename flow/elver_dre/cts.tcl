@@ -363,8 +363,13 @@ set clock_nets {}
 foreach net [concat $leaf_nets $gate_root_nets $gated_nets [list $pclk_net]] {
   lappend clock_nets [$net getName]
 }
+# The trees' nets take the default routing rule. The tree builder's own rule (double spacing)
+# sat on the nets at the top's hardest route markers: run r31's two M4 spacing markers, run r32's
+# router short between VDD and a first-level gated clock net of ingress FIFO 7 (rule CTS_NDR_61)
+# and its M4 spacing marker (probe sessions on the routed databases); a rebuild of the top on five
+# threads left a short between VDD and the root net of ingress FIFO 2's gated tree, not probed.
 clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer -sink_clustering_enable \
-  -dont_use_dummy_load -clk_nets [join $clock_nets " "]
+  -dont_use_dummy_load -apply_ndr none -clk_nets [join $clock_nets " "]
 
 # Gate-root trees follow the clock gates that the tree builder moved
 # The tree builder moves each clock gate to the centre of its output net's bounding box. Run r23's

@@ -159,7 +159,19 @@ puts "Removed $removed filler and decap cells"
 # destination multiplexers' inputs (sign-off run on run r23). Repaired to the limit itself, 381
 # pins were over it again at SS after the new route (up to 373 ps, run r31's sign-off), so the
 # repair aims 10% under it.
+# The resizer keeps a parasitics source of its own, which read_spef does not set (EST-0027), so
+# the nets that it made or changed counted no wire at all: run r32's change put a BUFx24 on
+# destination multiplexer 4's select fan-out whose routed net then gave 0.567 ns of slew at SS, and
+# added 3,131 hold buffers whose wires it did not count. Placement estimates are made its source
+# here, and the extraction is read again over them, so that unchanged nets keep their extracted
+# wires and each changed net gets an estimated one. On run r32's detailed route (probe sessions)
+# the same repairs then added 700 slew and 1,109 hold buffers instead of 676 and 3,131, and the
+# destination multiplexer's fan-out no longer read over the limit at the session's end.
 global_route -start_incremental
+estimate_parasitics -placement
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
+}
 if {[catch {repair_design -slew_margin 10 -verbose} message]} {
   puts "Slew and capacitance repair stopped: $message"
 }
