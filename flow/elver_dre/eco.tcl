@@ -172,15 +172,28 @@ estimate_parasitics -placement
 foreach corner {SS FF} {
   read_spef -corner $corner $spef
 }
-if {[catch {repair_design -slew_margin 10 -verbose} message]} {
-  puts "Slew and capacitance repair stopped: $message"
+# The resizer leaves a net alone whose driver is constant, and the functional constraints hold
+# scan_en and test_mode at 0: the scan-enable fan-out to ingress FIFO 7's clock gates kept 0.379 ns
+# of slew at SS through run r32's change and sign-off. Both ports are set free for the slew repairs
+# only; on run r32's detailed route that cleared the clock gates' SE pins (probe session: 51 pins
+# over the limit at SS at the session's end, 35 with the ports free, all loads of one BUFx24 net
+# of ingress FIFO 2 with 97 loads, which the repair leaves for a reason not found).
+proc repair_slew {label} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  if {[catch {repair_design -slew_margin 10 -verbose} message]} {
+    puts "$label stopped: $message"
+  }
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
+repair_slew "Slew and capacitance repair"
 if {[catch {repair_timing -setup -setup_margin 10 -verbose} message]} {
   puts "Setup repair stopped: $message"
 }
 if {[catch {repair_timing -hold -hold_margin 5 -verbose} message]} {
   puts "Hold repair stopped: $message"
 }
+# Slew again, on the nets that the setup and hold repairs made
+repair_slew "Second slew and capacitance repair"
 
 # Mend what the repair leaves
 # At the balance stage the repair stopped with RSZ-0064 on 3,679 endpoints at FF (run r19),
