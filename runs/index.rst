@@ -359,3 +359,23 @@ um2 of placed standard cells. A dash means the stage that gives the figure was n
      - 0 (global route)
      - 5 router markers after seven passes, one a short; LVS 1 short; DRC M4.AUX.3 and M4.S.1 at 2 places each
      - 14,178 um2 of top cells, 101,594 cells; hold buffers 10.51%
+   * - r33 (both)
+     - df60466
+     - vault_lane and elver_dre, ``make signoff NUM_CORES=5 JOBS=5`` in a clean clone whose build folder was kept (every stage up to date by content, built at earlier commits on four and five threads): both sign-off runs whole, then ``make checks``
+     - end to end in 195 min 49 s (exit status 2: both sign-off runs and four checks fail)
+     - +13.5 (top clk_core, extracted, SS); lane electrical 1 pin at 0.3297 ns
+     - 0 (setup)
+     - -25.2 FF on 77 endpoints, -31.1 SS on 16 (top clk_core); flat shift -8.88 FF on 12; every lane row passes
+     - ``-`` (stages taken as they stood)
+     - top: 15 router markers, 4 shorts; LVS 2 shorted groups; DRC M4.AUX.3 at 4 places; lane clean
+     - 14,024.8 um2 of top cells, 100,207 cells; hold buffers 10.20% (top), 9.34% (lane)
+   * - r34 (both)
+     - 328ae07
+     - vault_lane and elver_dre on pinned thread counts, ``make -f flow.mk lane-gds lane-views lane-route-image top-place``, then ``make -f flow.mk top-gds top-route-image`` (tree nets on the default rule; the change after routing estimates the nets it changes and repairs slew with scan_en and test_mode free), in the main checkout
+     - in progress: the lane to GDS and views (byte for byte run r29's databases); the top through global route at this record's commit
+     - +30.2 (top clk_core, global route, SS)
+     - 0
+     - -29.3 FF on 475 endpoints (global route)
+     - 0 (global route)
+     - ``-``
+     - ``-``

@@ -57,6 +57,17 @@ multiplexer 4's select fan-out whose launch clock (leaf root 4) arrives 85.1 ps 
 open. Every miss stands in `signoff/pending`.
 Figures come from the runs in `runs/index.rst`, each at the commit named there.
 
+`make signoff` has run from end to end in a clean checkout (run r33, commit df60466, 195 min 49 s
+with every stage taken by content from earlier sessions of the same clone): both levels' sign-off
+runs end in SIGNOFF FAIL and four of the project's checks fail, as listed under Open. Its databases
+were made on other thread counts than the recorded runs', and are other layouts. Since commit
+ce91418 every flow stage runs on a pinned thread count, recorded in its hash; rebuilt so, the
+lane's databases are run r29's byte for byte (run r34). The top is being rebuilt on them with three
+changes not yet judged by a sign-off run (run r34, in progress at this commit; its record gives
+the figures so far): the clock trees on the default routing rule, and in the change after routing
+the changed nets estimated (a probe on run r32's route added 1,109 hold buffers there instead of
+3,131) and the slew repair run with scan_en and test_mode free.
+
 | target | specification | measured | run |
 |---|---|---|---|
 | 64 KB relayout, vclk0 cycles from first read return to last write | at most 600 | 537 (worst of gather, permute, 128 x 128 transpose) | r13, `+test=workload` |
@@ -150,26 +161,23 @@ Each item that the sign-off command judges stands in `signoff/pending` with its 
   between scan flops), 644 in front of D pins and 597 in front of output ports (probe on run r29's
   lane, recorded in run r30); the change after routing took out only the nine whose setup asked for
   it.
-* `make signoff` has not run end to end from a clean checkout: the two levels' flows and sign-off
-  runs take longer than a session (about four hours for the top alone). It runs in a clean clone
-  whose build folder is kept between sessions while the checkout is laid anew at each commit, so
-  that a stage whose inputs' content did not change is taken as it stands. At 94875fd it ran on
-  four threads through the lane's detailed route; at 5ca38aa and then d8cea58, on five threads, the
-  lane's stages through detailed route were up to date by content, and it ran the lane's change
-  after routing (15,029 markers after the first pass, 0 after seven; run r29's lane had 14,838 and
-  0 after eight), clock-slew swap, final stage, GDS and views, and the top from synthesis through
-  global route (setup +24.6 ps at SS, hold -36.4 ps at FF on 338 endpoints); it was stopped in the
-  top's first detailed route so as not to share memory with run r32's route. Restarted at 7091c38,
-  it took the top through its routes (16 router markers after seven passes) to GDS, where the final
-  stage read setup +13.5 ps at SS and hold -25.2 ps at FF on 77 endpoints, and ran the lane's
-  sign-off run on its rebuilt lane: SIGNOFF FAIL with 26 checks passed, electrical failing on one
-  pin's slew at SS (0.3297 ns against 0.32 at the input of a chain-head delay cell that the lane's
-  change after routing adds), where run r29's lane passes all 27. The top's sign-off run and the
-  project's checks had not run by this commit. A rebuild does not repeat the
-  recorded runs bit for bit: the lane's route differs from run
-  r29's, and the top's placement stage, which takes the make's thread count, placed the same
-  netlist differently on five threads than run r32 did on ten (its clock-tree stage split 31 nets
-  where run r32's split 72).
+* `make signoff` from a clean checkout (run r33, df60466) ran from end to end and fails: the
+  lane's sign-off run on one pin's slew at SS (0.3297 ns against 0.32 at a chain-head delay cell's
+  input; run r29's lane passes all 27 checks), the top's on levels (the lane's verdict) and record
+  (its figures are not run r32's) with size, routing, IR drop, DRC, LVS, slack and electrical open:
+  setup met (+13.5 ps at SS), hold -31.1 / -27.9 / -25.2 ps at SS / TT / FF on 16 / 18 / 77
+  endpoints, slew over the limit at 13 / 12 / 14 pins (worst 0.3326 ns), 15 router markers with
+  four shorts (two shorted groups in LVS: VDD with the root net of ingress FIFO 2 entry 7's gated
+  tree and two M3 nets, VSS with ingress FIFO 2's `in_beat[0]`). Checks: `clocks-final` fails (the
+  top's registers 645.9 ps at SS, through the lanes 675.9 ps with 96.2 ps of skew; six lanes' core
+  edges over 10 ps from the top's boundary registers at SS), flat timing fails 4 of 6 sessions
+  (func hold at every corner as the top's, shift hold -8.88 ps at FF on 12 endpoints), the hold
+  summary fails 10 of 18 rows (every lane row passes), the area report fails both hold-buffer
+  shares (lane 9.34%, top 10.20%); scan shift (8 and 68 chains), four-state and the writer proof
+  pass. Its stages had been made on four and five threads before the thread counts were pinned:
+  the lane's global-route stage and the top's placement differ from the recorded runs' for that
+  reason, and the clone's build must be made again on the pinned counts before its results can
+  stand for the recorded runs.
 * Mutant 101 is proved equivalent in `formal/`; the sign-off run lists it as a survivor and passes the mutants check (run r19).
 * Repeated code: `tb/four_state_tb.sv` samples the top and the lane with the same code,
   `flat_timing.tcl` restates the lane's crossing exceptions, the top's global-route and route
@@ -205,7 +213,7 @@ for `make model`. Nothing else is downloaded.
 | command | what it does |
 |---|---|
 | `make ci` | the test command, run by `.ci/run`: lock, design, bench and mutants of the top, the lane's bench where it stands, the lane flow through placement with its floorplan and scan check, `signoff run --early` on both levels, the four-state simulation and the writer proof |
-| `make signoff` | both levels to GDS, `signoff run` whole on each, then `make checks`; it has not yet run end to end from a clean checkout (see Open) |
+| `make signoff` | both levels to GDS, `signoff run` whole on each, then `make checks`; it ran end to end from a clean checkout in run r33 (see Open); `NUM_CORES` no longer changes a flow stage's result, since the stages pin their thread counts |
 | `make checks` | the project's own checks on the routed levels: floorplan and scan, clocks, scan shift, four-state, flat timing, hold summary, hold-buffer and SLVT shares and utilization, the writer proof |
 | `make lint`, `make bench`, `make model`, `make formal` | Verilator lint, lock, design and bench checks of both levels, the Murphi models, the writer proof |
 | `make lane-gds`, `make lane-views` | the lane through synthesis, floorplan, power grid, placement and scan, clock tree, shift hold repair, global and detailed routing, the change after routing (surplus vault-input hold cells out, chain-head delay cells and port buffers in, the lane routed again on its guides) and the clock-slew swap, the final database and its GDS; then its LEF, one Liberty view per corner, and one per corner from the shift constraints for the top's shift stage |
