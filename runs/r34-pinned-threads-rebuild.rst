@@ -24,8 +24,7 @@ The lane ran through GDS and views in 2 h 24 min of stage time (detailed route 3
 after routing 4,415 s). Every database from floorplan to final stage is byte for byte run r29's,
 and so are its LEF and Liberty views; its GDS differs only in the timestamps of its library and
 structure records, and its extraction only in the SPEF's date line (compared record by record).
-Run r29's sign-off run (SIGNOFF PASS, 27 checks) therefore stands for it; the driver of this run
-runs the lane's sign-off run again as well, since the GDS's bytes differ.
+Run r29's sign-off run (SIGNOFF PASS, 27 checks) therefore stands for it, and was not run again.
 
 Three changes at the top
 ------------------------
