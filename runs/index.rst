@@ -372,7 +372,7 @@ um2 of placed standard cells. A dash means the stage that gives the figure was n
    * - r34 (both)
      - 328ae07
      - vault_lane and elver_dre on pinned thread counts, ``make -f flow.mk lane-gds lane-views lane-route-image top-place``, then ``make -f flow.mk top-gds top-route-image`` (tree nets on the default rule; the change after routing estimates the nets it changes and repairs slew with scan_en and test_mode free), in the main checkout
-     - in progress: the lane to GDS and views (byte for byte run r29's databases); the top through global route at this record's commit
+     - in progress: the lane to GDS and views (byte for byte run r29's databases); the top into the change after routing at this record's commit
      - +30.2 (top clk_core, global route, SS)
      - 0
      - -29.3 FF on 475 endpoints (global route)

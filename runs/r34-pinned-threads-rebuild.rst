@@ -104,6 +104,17 @@ r32's on ten.
    * - global route
      - 769 s; no overflow; setup +30.2 ps at SS, hold -29.3 ps at FF on 475 endpoints
      - 771 s; no overflow; setup +21.5 ps, hold -39.1 ps on 1,461
+   * - first detailed route (one pass)
+     - 612 s; 31,199 markers
+     - 1,353 s; 35,508 markers
+   * - change after routing, repair session, on the extraction
+     - before: setup -45.1 ps at SS, hold -45.5 ps at FF on 671 endpoints and -24.7 ps at SS on
+       109; 705 slew buffers (559 violations), 4 setup buffers; the hold repair stopped with
+       RSZ-0064 at -31.7 ps without printing its count, and the mending put 536 BUFx2 cells in
+       front of the 356 pins still missing, after which the session counted no hold miss at SS or
+       FF; 2,778 new cells in all; the second slew repair found 2 violations
+     - before: setup -42.5 ps, hold -50.6 ps at FF on 1,259 endpoints; 676 slew and 3,131 hold
+       buffers, no mending; 3,808 new cells
 
-Not yet reached at this commit: the detailed route, the change after routing, the final stage and
-GDS, the sign-off runs and the project's checks.
+Not yet reached at this commit: the change's detailed route, the final stage and GDS, the sign-off
+run and the project's checks.

@@ -91,7 +91,7 @@ the changed nets estimated (a probe on run r32's route added 1,109 hold buffers 
 | router and DRC markers | 0 | lane: 0 router markers after eight passes, DRC (258 rules) and LVS clean in the sign-off run (r29); top: 5 router markers after seven passes, one a short (VDD to a first-level gated clock net of ingress FIFO 7), which LVS finds too; DRC M4.AUX.3 and M4.S.1 at 2 places each at two of those markers in 390 windows (r32; r31: 3 markers, no short, LVS clean) | r29, r32 |
 | scan shift | every chain | the lane's 8 chains, longest 1,238 flops, 1,302 cycles (r29), and the top's 68 chains, longest 5,341 flops, 5,405 cycles (r32), on the final netlists | r29, r32 |
 | four-state control outputs after reset | none unknown | 30 of 30 (top) and 14 of 14 (lane), RTL and synthesized | CI of r15, `make four-state` |
-| CI on a clean clone | about 20 min | 20 min 39 s on a fresh clone of 087ff7b (`.ci/run`, empty home, "ci: 7 passed, 0 failed"); the later commits change this row and the `make signoff` item under Open only | r32 |
+| CI on a clean clone | about 20 min | 21 min 53 s on a fresh clone of 43101b0 (`.ci/run`, empty home, "ci: 7 passed, 0 failed"); the later commits change only the run records, this row and the README's text | r34 |
 
 ### RTL freeze
 
