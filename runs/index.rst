@@ -371,11 +371,11 @@ um2 of placed standard cells. A dash means the stage that gives the figure was n
      - 14,024.8 um2 of top cells, 100,207 cells; hold buffers 10.20% (top), 9.34% (lane)
    * - r34 (both)
      - 328ae07
-     - vault_lane and elver_dre on pinned thread counts, ``make -f flow.mk lane-gds lane-views lane-route-image top-place``, then ``make -f flow.mk top-gds top-route-image`` (tree nets on the default rule; the change after routing estimates the nets it changes and repairs slew with scan_en and test_mode free), in the main checkout
-     - in progress: the lane to GDS and views (byte for byte run r29's databases); the top into the change after routing at this record's commit
-     - +30.2 (top clk_core, global route, SS)
-     - 0
-     - -29.3 FF on 475 endpoints (global route)
+     - vault_lane and elver_dre on pinned thread counts, ``make -f flow.mk lane-gds lane-views lane-route-image top-place``, then ``make -f flow.mk top-gds top-route-image`` (tree nets on the default rule; the change after routing estimates the nets it changes and repairs slew with scan_en and test_mode free), in the main checkout, then ``signoff run`` whole on both levels
+     - GDS and whole sign-off runs; the lane byte for byte run r29's databases (SIGNOFF PASS again)
+     - -48.0 (top clk_core, extracted, SS; 24 endpoints)
+     - -230.5
+     - met in func at every corner (top); shift FF -0.011 at one port input; flat func FF -15.26, flat shift -30.31 FF
      - 0 (global route)
-     - ``-``
-     - ``-``
+     - 1 router marker after seven passes; LVS and DRC find nothing
+     - 14,146 um2 of top cells, 100,333 cells; hold buffers 9.88% (top)

@@ -1,19 +1,19 @@
 name,figure,value
 elver_dre,bench_read_idle_cycles,0
 elver_dre,bench_relayout_cycles,537
-elver_dre,cell_area_um2,14177.5
+elver_dre,cell_area_um2,14146
 elver_dre,core_area_um2,189304
 elver_dre,die_area_um2,191459
 elver_dre,excepted_endpoints,713
 elver_dre,exceptions,30
-elver_dre,hold_slack_ns,-0.02195
+elver_dre,hold_slack_ns,-1.1e-05
 elver_dre,max_delays_ns,2.25
 elver_dre,period_ns,1
-elver_dre,power_mw,511.219
-elver_dre,setup_slack_ns,-0.080445
+elver_dre,power_mw,54.9635
+elver_dre,setup_slack_ns,-0.047958
 elver_dre,synth_cells,71971
 elver_dre,timed_endpoints,71368
-elver_dre,wire_length_um,1.20627e+06
+elver_dre,wire_length_um,1.20431e+06
 vault_lane,bench_relayout_cycles,537
 vault_lane,cell_area_um2,6894.44
 vault_lane,core_area_um2,14357.2

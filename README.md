@@ -15,7 +15,7 @@ in `doc/interface.rst`, and integration notes are in `doc/integration.rst`.
 
 The picture is the routed lane of run r29, drawn by `flow/scripts/image.tcl` and
 `flow/scripts/layout_image.py` (`make lane-route-image`). `doc/images/elver_dre_route.png` is the
-routed top of run r32 (`make -f flow.mk top-route-image`), `doc/images/elver_dre_place.png` the
+routed top of run r34 (`make -f flow.mk top-route-image`), `doc/images/elver_dre_place.png` the
 placed top of run r09 and `doc/images/vault_lane_place.png` the placed lane. All are generated files,
 copied from `build/<level>/reports/`.
 
@@ -34,27 +34,19 @@ and two clock drivers move to SLVT for clock slew. `signoff run` on its GDS ends
 The top has its own clock trunk (runs r16 to r19): an H-tree of placed SLVT buffers from the clock
 multiplexer to eight taps along the spine, leaf trees below the taps and behind the clock gates,
 groups balanced by measured delay buffers on their global-route offsets, and the lanes' clock pins
-balanced to the top's edge registers. **The top's figures are those of run r32, built on the lane of
-run r29** with the change after routing on. Every port has a buffer, the APB registers' scan clock
-comes from the trunk, and the vault inputs meet hold at every corner. Run r32 brought three changes
-to the clock: the tree builder's wide nets are split in two (72 nets; two of leaf root 4's nets had
-taken 52 and 61 ps of wire at SS in run r31, and one leaf of ingress FIFO 7 gave 102.1 ps of clock
-slew), the groups and the lanes are balanced on the mean of their SS and FF arrivals with the
-global-route offsets counted at both corners, and a late lane's floor comes from its pin on the
-measuring route. Extracted, the groups' means lie within 600.6 to 624.4 ps at SS and 415.8 to 441.1
-ps at FF (run r31: 594.8 to 649.4 and 412.7 to 472.0 before its change after routing), clk_core
-through the lanes reaches 651.1 ps at SS with 113.1 ps of skew (run r31: 678.3 and 147.1 ps) and
-passes at FF, the clock-slew miss is gone, and the change after routing added 3,131 hold buffers
-instead of 7,412 (the top's hold-buffer share 10.51%, 10% allowed; run r31: 12.74%). Run r32's
-sign-off run ends in SIGNOFF FAIL with 21 checks passed: clocks failed only on its pending row,
-which had nothing left under it, and the row went;
-lvs fails on one short that the router left between VDD and a first-level gated clock net of
-ingress FIFO 7 (run r31 traced clean), and has a row again. Setup at SS is -80.4 ps on 8 endpoints
-(run r31: -71.6 ps on 20), a path from the crossbar's select register through destination
-multiplexer 4's select fan-out whose launch clock (leaf root 4) arrives 85.1 ps after its capture clock (leaf root 2); hold is -15.6
-/ -16.1 / -21.9 ps at SS / TT / FF on 11 / 23 / 31 endpoints; slew is over 0.32 ns at 145 / 137 /
-157 pins, up to 0.567 ns on that fan-out. Routing (5 markers), DRC, IR drop (2.5%) and size stay
-open. Every miss stands in `signoff/pending`.
+balanced to the top's edge registers. **The top's figures are those of run r34**, built on the lane
+of run r29 (which run r34 rebuilt byte for byte on pinned thread counts) with three changes: the
+clock trees on the default routing rule, and in the change after routing the nets that it makes
+estimated rather than counted without wire, with its slew repair run with scan_en and test_mode
+free. Its route left one marker (run r32: five, one a short); LVS and DRC find nothing, and their
+pending rows went. Hold is met in func at every corner (run r32: -21.9 ps at FF), the hold-buffer
+share passes (9.88%; run r32: 10.51%), and setup at SS is -48.0 ps on 24 endpoints (run r32: -80.4 ps
+on 8). Run r34's sign-off run ends in SIGNOFF FAIL with 20 checks passed: lvs and drc on their
+emptied pending rows, clocks on two register clock pins at 61.3 ps of slew at TT (60 allowed; new
+in this run), and levels, ir and power because the lane's own run on the rebuilt GDS was still
+running (a partial run after it gives them with the lanes counted; see Open); size, routing (one
+marker), slack and electrical (slew over the limit at 166 / 110 / 138 pins, up to 0.439 ns on
+destination multiplexer 4's select fan-out) stay open. Every miss stands in `signoff/pending`.
 Figures come from the runs in `runs/index.rst`, each at the commit named there.
 
 `make signoff` has run from end to end in a clean checkout (run r33, commit df60466, 195 min 49 s
@@ -62,11 +54,8 @@ with every stage taken by content from earlier sessions of the same clone): both
 runs end in SIGNOFF FAIL and four of the project's checks fail, as listed under Open. Its databases
 were made on other thread counts than the recorded runs', and are other layouts. Since commit
 ce91418 every flow stage runs on a pinned thread count, recorded in its hash; rebuilt so, the
-lane's databases are run r29's byte for byte (run r34). The top is being rebuilt on them with three
-changes not yet judged by a sign-off run (run r34, in progress at this commit; its record gives
-the figures so far): the clock trees on the default routing rule, and in the change after routing
-the changed nets estimated (a probe on run r32's route added 1,109 hold buffers there instead of
-3,131) and the slew repair run with scan_en and test_mode free.
+lane's databases are run r29's byte for byte, and the top is run r34's (run r34 ran both levels
+from floorplan on the pinned counts; `make signoff` has not run again in a clean checkout since).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -75,21 +64,21 @@ the changed nets estimated (a probe on run r32's route added 1,109 hold buffers 
 | coverage from the bench, lines / branches | 90% | 100% / 100% at both levels | r13 |
 | mutants caught, all / control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (the 20th proved equivalent) | r13 |
 | lane cells | about 22,000 (ceiling 44,000) | 37,148 synthesized, 47,448 routed | r29 |
-| top cells | about 17,000 (ceiling 51,000) | 66,739 by the sign-off run (buffers and ties aside), 101,594 routed, over the ceiling | r32 |
+| top cells | about 17,000 (ceiling 51,000) | 66,739 by the sign-off run (buffers and ties aside), 100,333 routed, over the ceiling | r34 |
 | SRAM macros | 49 | 49 (six per lane, one at the top) | r15 |
 | lane setup at SS, clk_core / vclk | 0 ps or better | +8.9 ps at SS by the sign-off run (vault_rd_rsp_data[12]); the six vault inputs of run r28 (-20.1 ps) each lost one surplus hold cell | r29 |
-| top setup / hold, extracted | 0 ps or better | clk_core setup -80.4 ps at SS on 8 endpoints, met at TT and FF; hold -15.6 / -16.1 / -21.9 ps at SS / TT / FF on 11 / 23 / 31 endpoints in func and in shift (sign-off run); the vault clocks meet setup and hold; pclk met; run r31: setup -71.6 ps on 20, hold -11.8 ps at FF on 16 | r32 |
-| clk_core through the hierarchy, extracted | 595 ps, skew 100 ps | 651.1 and 113.1 ps at SS, 458.3 and 79.9 ps at FF (`make clocks-final`); the top's registers alone 630.8 ps with 92.7 ps of skew at SS; run r31: 678.3 and 147.1 ps at SS | r32 |
+| top setup / hold, extracted | 0 ps or better | clk_core setup -48.0 ps at SS on 24 endpoints, met at TT and FF; hold met in func at every corner, and in shift but for one endpoint at FF by 0.011 ps from the desc_data[70] port (sign-off run); the vault clocks meet setup and hold; pclk met; run r32: setup -80.4 ps on 8, hold -21.9 ps at FF on 31 | r34 |
+| clk_core through the hierarchy, extracted | 595 ps, skew 100 ps | 648.4 and 117.6 ps at SS, 449.0 and 77.5 ps at FF (`make clocks-final`); the top's registers alone 632.0 ps with 101.2 ps of skew at SS; run r32: 651.1 and 113.1 ps at SS | r34 |
 | lane hold, func, SS / TT / FF | 0 ps or better | +24.0 / +10.6 / +3.2 ps by the sign-off run | r29 |
 | lane hold, shift, SS / TT / FF | 0 ps or better | +8.7 / +7.7 / +3.2 ps by the sign-off run; +16.75 / +10.57 / +3.24 ps by the hold summary | r29 |
 | lane insertion / skew, clk_core and vclk | 350 / 80 ps | 217.6 / 39.5 and 296.3 / 64.1 ps at SS, extracted; clock slew 58.4 ps at TT by the clock-slew stage (60 allowed) | r29 |
-| top clk_core groups after balance, SS | 495 to 595 ps | 591.2 to 614.4 ps at SS and 406.4 to 423.2 ps at FF on M3 estimates corrected by each group's global-route offset at each corner, balanced on the mean of SS and FF and aimed at 504.9 ps (10 ps after lanes 3 and 7's core edges on the measuring route); extracted, 600.6 to 624.4 ps at SS and 415.8 to 441.1 ps at FF | r32 |
-| lane boundary balance at SS | within 10 ps | -8.0 to +5.4 ps on the mean of SS and FF with route offsets (balance stage); extracted, -23.2 to -5.3 ps at SS and -6.2 to +24.9 ps at FF (`make clocks-final`; run r31: -20.8 to +37.4 and +26.8 to +48.0 ps) | r32 |
-| hold-fix buffers | under 8% (lane), 10% (top) | 9.34% lane, 10,022 buffers, over (r29); 10.51% top, 20,449 buffers, over (r32: 11,562 from the balance stage, 5,756 from the shift stage, 3,131 from the change after routing; r31: 12.74%) | r29, r32 |
-| SLVT share | at most 28% | 13.67% of the lane's cells (r29), 13.01% of the top's (r32) | r29, r32 |
+| top clk_core groups after balance, SS | 495 to 595 ps | groups aimed at 501.6 ps on the mean of SS and FF (run r34; the groups' extracted means were not measured in that run); run r32: 591.2 to 614.4 ps at SS and 406.4 to 423.2 ps at FF on M3 estimates corrected by each group's global-route offset, aimed at 504.9 ps, and extracted 600.6 to 624.4 ps at SS and 415.8 to 441.1 ps at FF | r34, r32 |
+| lane boundary balance at SS | within 10 ps | extracted, -22.5 to -0.6 ps at SS and -0.8 to +28.4 ps at FF, five lanes over 10 ps at each (`make clocks-final`; run r32: -23.2 to -5.3 and -6.2 to +24.9 ps) | r34 |
+| hold-fix buffers | under 8% (lane), 10% (top) | 9.34% lane, 10,022 buffers, over (r29, repeated by r34); 9.88% top, 19,174 buffers, met (r34; r32: 10.51%) | r29, r34 |
+| SLVT share | at most 28% | 13.67% of the lane's cells (r29), 13.02% of the top's (r34) | r29, r34 |
 | static IR drop, lane | 0.5% | 0.45% VDD, 0.40% VSS (sign-off run) | r29 |
-| router and DRC markers | 0 | lane: 0 router markers after eight passes, DRC (258 rules) and LVS clean in the sign-off run (r29); top: 5 router markers after seven passes, one a short (VDD to a first-level gated clock net of ingress FIFO 7), which LVS finds too; DRC M4.AUX.3 and M4.S.1 at 2 places each at two of those markers in 390 windows (r32; r31: 3 markers, no short, LVS clean) | r29, r32 |
-| scan shift | every chain | the lane's 8 chains, longest 1,238 flops, 1,302 cycles (r29), and the top's 68 chains, longest 5,341 flops, 5,405 cycles (r32), on the final netlists | r29, r32 |
+| router and DRC markers | 0 | lane: 0 router markers after eight passes, DRC (258 rules) and LVS clean in the sign-off run (r29, and again on run r34's rebuilt lane); top: 1 router marker after seven passes (Metal Spacing on M3 at destination multiplexer 5), LVS traces without a short and DRC finds nothing in its 390 windows (r34; r32: 5 markers, one a short) | r29, r34 |
+| scan shift | every chain | the lane's 8 chains, longest 1,238 flops, 1,302 cycles (r29), and the top's 68 chains, longest 5,341 flops, 5,405 cycles (r34), on the final netlists | r29, r34 |
 | four-state control outputs after reset | none unknown | 30 of 30 (top) and 14 of 14 (lane), RTL and synthesized | CI of r15, `make four-state` |
 | CI on a clean clone | about 20 min | 21 min 53 s on a fresh clone of 43101b0 (`.ci/run`, empty home, "ci: 7 passed, 0 failed"); the later commits change only the run records, this row and the README's text | r34 |
 
@@ -114,46 +103,48 @@ the func and shift constraints, scan chains stitched by placement with their shi
 four-state simulation of the control outputs, and the lane flow through routing, its change after
 routing, GDS and views; the lane's sign-off run of run r29 passes all 27 of its checks (SIGNOFF
 PASS).
-At the top, the sign-off run of run r32 meets every clock item (its clocks check failed only on
-the emptied pending row, since removed), and passes levels, gate-level
-simulation (24 of 24 runs on the synthesized and final netlists), structure, crossings, equivalence,
-placement, grid, power, parasitics, corners, macros, constraints and mutants, and both modes'
-port-register skew; every port meets a buffer, and the vault inputs meet hold at every corner.
+At the top, the sign-off run of run r34 passes gate-level simulation (24 of 24 runs on the
+synthesized and final netlists), structure, crossings, equivalence, placement, grid, parasitics,
+corners, macros, constraints and mutants, and both modes' port-register skew; its GDS traces
+without a short and the DRC deck finds nothing (both pending rows went after the run); hold is met
+in func at every corner, every port meets a buffer, and the vault inputs meet hold at every corner.
+The top's hold-buffer share (9.88%) passes the project's area report, and so does every top row of
+the hold summary.
 
 ### Open
 
 Each item that the sign-off command judges stands in `signoff/pending` with its figure.
 
-* The top's timing after the change after routing (run r32, sign-off run): setup -80.4 ps at SS on
-  8 endpoints, the worst from the crossbar's select[34] through destination multiplexer 4's select
-  fan-out (a BUFx24 and an AO22 of 263 ps), launched through leaf root 4 85.1 ps after its capture
-  clock through leaf root 2; clk_core hold -15.6 / -16.1 / -21.9 ps at SS / TT / FF on 11 / 23 / 31
-  endpoints in func and in shift, the worst scan links from destination multiplexers' dst_data
-  registers into ingress FIFO entries' SI pins; slew over 0.32 ns at 145 / 137 / 157 pins at SS /
-  TT / FF, up to 0.567 ns at the AO22 inputs on that fan-out, which the change after routing
-  buffered while the new net had no parasitics (EST-0027). Run r31 read -71.6 ps of setup on 20
-  endpoints, -11.8 ps of hold on 16, and slew over the limit at 381 / 56 / 77 pins (worst 0.373 ns).
-* Flat timing (run r32): func hold -15.58 / -16.13 / -21.95 ps at SS / TT / FF on 11 / 23 / 61
-  endpoints, the worst inside the top (run r31: -28.80 ps at FF on 368, from the lanes' core edges);
-  shift hold -37.74 / -36.68 / -39.36 ps into the lanes' chain heads from the scan_in ports (run
-  r31: -29.41 / -35.06 / -39.09 ps); func setup as the top's.
-* The top's clock tree, extracted (run r32): clk_core through the lanes reaches 651.1 ps at SS (595
-  allowed) with 113.1 ps of skew (100 allowed), and passes at FF (458.3 and 79.9 ps); the top's
-  registers alone reach 630.8 ps at SS with 92.7 ps of skew. The lanes' core-edge registers sit
-  -23.2 to -5.3 ps from the top's boundary registers at SS and -6.2 to +24.9 ps at FF (10 allowed):
+* The top's timing (run r34, sign-off run): setup -48.0 ps at SS on 24 endpoints, the worst from
+  the crossbar's select[25] through destination multiplexer 3 to its dst_data[18], met at TT and FF;
+  hold met in func at every corner, and in shift but for one endpoint at FF (0.011 ps, from the
+  desc_data[70] port into the descriptor queue); slew over 0.32 ns at 166 / 110 / 138 pins at SS /
+  TT / FF, up to 0.439 ns at destination multiplexer 4's AO22 B2 pins on its select fan-out, which
+  the change after routing buffers on estimated wires that its route does not keep to. Run r32
+  read -80.4 ps of setup on 8 endpoints, -21.9 ps of hold at FF, and slew over the limit at 145 /
+  137 / 157 pins (worst 0.567 ns).
+* The top's clock slew (run r34, sign-off run's clocks check): 61.3 ps at TT against 60 at 2 of
+  16,114 register clock pins in ingress FIFO 3, in func and shift; the first run with the trees on
+  the default routing rule, whose absence of double spacing is the likely cause (not probed).
+* Flat timing (run r34): func setup as the top's; func hold met at SS and TT and -15.26 ps at FF on
+  22 endpoints, from the lanes' core-edge registers into the top's drain registers; shift hold
+  -20.56 / -22.84 / -30.31 ps at SS / TT / FF on 7 / 15 / 242 endpoints, from the scan_in ports into
+  the lanes' chain heads (run r32: func hold -21.95 ps at FF, shift -37.74 / -36.68 / -39.36 ps).
+  The hold summary fails on those flat rows only (4 of 18).
+* The top's clock tree, extracted (run r34): clk_core through the lanes reaches 648.4 ps at SS (595
+  allowed) with 117.6 ps of skew (100 allowed), and passes at FF (449.0 and 77.5 ps); the top's
+  registers alone reach 632.0 ps at SS with 101.2 ps of skew. The lanes' core-edge registers sit
+  -22.5 to -0.6 ps from the top's boundary registers at SS and -0.8 to +28.4 ps at FF (10 allowed):
   the lane's own tree speeds up more from SS to FF than the top's trunk wires, and the balance on
-  the mean of the two corners splits the difference. Leaf roots 4 to 7 and gate root 4 (whose fed
-  far groups hang on 145 um feeds) still run 15 to 25 ps later than the rest at FF.
-* The top's other sign-off items (run r32): routing (5 rule markers: a Short on M4 between VDD and
-  the first-level clock net of ingress FIFO 7 entry 4's gate, Metal Spacing on M4 at entry 1's,
-  two Metal Spacing on M3 by destination multiplexer 2, one Recheck on M2), LVS (that short), DRC
-  (M4.AUX.3 at the short and M4.S.1 at the M4 spacing marker, 2 places each, in 390 windows), IR drop (2.5% against 1.5%, worst inside the lanes' footprints). In runs r31 and
-  r32 the markers on M4 sit at the first-level gated clock nets of ingress FIFO entries, which carry
-  the tree builder's non-default rule. A scripted reroute of run r31's three nets on the routed
-  database stopped with DRT-1231 on a pin it had not touched (scratch session, run r31's record).
-* The top's hold-buffer share: 10.51% of its cell area (20,449 buffers; 10% allowed, `make
-  area-report`, run r32; run r31: 12.74%): 11,562 from the balance stage, 5,756 from the shift
-  stage, 3,131 from the change after routing.
+  the mean of the two corners splits the difference.
+* The top's other sign-off items (run r34): routing (one marker, Metal Spacing on M3 between VSS
+  and a net of destination multiplexer 5); levels, ir and power failed in the run of record because
+  the lane's own run on the rebuilt GDS was still running when the top's run read it (the lanes'
+  power counted as zero, and the run wrote 54.96 mW of power to `runs/signoff.csv`);
+  `signoff run signoff/elver_dre.toml --only levels,power,ir` with its own output folder, after the
+  lane's run, passed levels and power (511.34 mW, each lane counted with the 57.05 mW of its own
+  run) and leaves IR drop open at 2.49% on VDD and 2.50% on VSS (1.5% allowed), the worst points
+  inside the lanes' footprints, as in runs r29 to r32.
 * The top's size: 71,971 synthesized cells (66,739 without buffers and ties) against the ceiling of
   51,000; the crossbar's ingress FIFOs, launch registers and 8:1 multiplexers are most of it.
 * The lane's hold-buffer share: 9.34% of its cell area (10,022 buffers; 8% allowed, `make
