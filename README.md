@@ -80,7 +80,7 @@ from floorplan on the pinned counts; `make signoff` has not run again in a clean
 | router and DRC markers | 0 | lane: 0 router markers after eight passes, DRC (258 rules) and LVS clean in the sign-off run (r29, and again on run r34's rebuilt lane); top: 1 router marker after seven passes (Metal Spacing on M3 at destination multiplexer 5), LVS traces without a short and DRC finds nothing in its 390 windows (r34; r32: 5 markers, one a short) | r29, r34 |
 | scan shift | every chain | the lane's 8 chains, longest 1,238 flops, 1,302 cycles (r29), and the top's 68 chains, longest 5,341 flops, 5,405 cycles (r34), on the final netlists | r29, r34 |
 | four-state control outputs after reset | none unknown | 30 of 30 (top) and 14 of 14 (lane), RTL and synthesized | CI of r15, `make four-state` |
-| CI on a clean clone | about 20 min | 21 min 53 s on a fresh clone of 43101b0 (`.ci/run`, empty home, "ci: 7 passed, 0 failed"); the later commits change only the run records, this row and the README's text | r34 |
+| CI on a clean clone | about 20 min | 24 min 48 s on a fresh clone of 3168fc8 (`.ci/run`, empty home, "ci: 7 passed, 0 failed"; 21 min 53 s on 43101b0); the next commit changes only this row | r34 |
 
 ### RTL freeze
 
