@@ -886,6 +886,23 @@ module elver_dre_tb;
     end
   endtask
 
+  // Transposes of the widest legal rows, C of 4,093 to 4,096 (TC = 1,024 tile columns)
+  // Each destination lane's beat count for the crossbar's flight order is 4 * TC per tile row, so
+  // TC must be carried in 11 bits; a count of 0 would keep the beats from ever becoming eligible.
+  task automatic wide_transposes();
+    for (int v = 0; v < 8; v++) begin
+      vault_latency_min[v] = 2;
+      vault_latency_max[v] = 8;
+      vault_response_pct[v] = 100;
+      vault_read_ready_pct[v] = 100;
+      vault_write_ready_pct[v] = 100;
+    end
+    void'(send_transpose(region(0, 0), region(4, 0), 1, 4096, 128, 1, 1'b0));
+    wait_idle(40000.0, "1 x 4096 transpose");
+    void'(send_transpose(region(8, 3), region(12, 5), 8, 4093, 128, 1, 1'b1));
+    wait_idle(80000.0, "8 x 4093 transpose");
+  endtask
+
   // Host-lock requests in every cycle across claims, releases and a core reset
   task automatic test_lock();
     int reads_before;
@@ -1507,6 +1524,9 @@ module elver_dre_tb;
     void'(send_strided(OP_PERMUTE, region(10, 3), region(10, 3), 300, 1, 1'b0));
     void'(send_strided(OP_PERMUTE, region(11, 0), region(11, 0), 1, 1, 1'b0));
     wait_idle(4000.0, "in-place permutations");
+
+    // Legal transposes at the largest field values
+    wide_transposes();
     u_apb.expect_read(REG_DONE_COUNT, completions_ok, '1, 1'b0);
     u_apb.expect_read(REG_ERROR_COUNT, completions_error, '1, 1'b0);
     u_apb.expect_read(REG_LAST_ERROR, last_error, '1, 1'b0);

@@ -83,6 +83,7 @@ module ctl_decode
   logic [6:0]            beats_mult;
   logic [BEATS_W-1:0]    beats_part;
   logic [BEATS_W-1:0]    beats_step;
+  logic [10:0]           tile_cols_full;
 
   // A pitch in 128-byte units is too small for n elements of 4 bytes
   function automatic logic pitch_short(input logic [15:0] pitch, input logic [15:0] elements);
@@ -294,7 +295,7 @@ module ctl_decode
       if (is_transpose) begin
         remainder <= rows_m1[4:2];
         slot_low <= 8'd0;
-        slot_step <= {cols_m1[7:2] + 6'd1, 2'd0};
+        slot_step <= {cols_m1[7:2] + 6'd1, 2'd0};  // 4 * TC modulo 256
       end else begin
         remainder <= count_m1[2:0] & ~(3'b111 << dst_shift);
         slot_low <= 8'(count_m1 >> dst_shift);
@@ -319,13 +320,16 @@ module ctl_decode
   // The same two shared values as above, without the modulo: q beats or q + 1 for a
   // strided lane, and 4 * TC per owned tile row for a transpose, with the tile rows
   // of a lane multiplied in by shift and add over the seven bits of (TR - 1) / 8.
+  // TC is 1 to 1,024, so it takes 11 bits.
+  assign tile_cols_full = 11'(cols_m1[11:2]) + 11'd1;
+
   always_ff @(posedge clk_core) begin
     if (prepare) begin
       if (is_transpose) begin
         dec_beats_low <= '0;
         beats_mult <= rows_m1[11:5];
-        beats_part <= BEATS_W'({cols_m1[11:2] + 10'd1, 2'd0});
-        beats_step <= BEATS_W'({cols_m1[11:2] + 10'd1, 2'd0});
+        beats_part <= BEATS_W'({tile_cols_full, 2'd0});
+        beats_step <= BEATS_W'({tile_cols_full, 2'd0});
       end else begin
         dec_beats_low <= BEATS_W'(count_m1 >> dst_shift);
         beats_mult <= 7'd0;
