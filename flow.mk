@@ -46,6 +46,8 @@ LEVEL=$(1) BUILD_DIR=$(FLOW_ROOT)/build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
 endef
 
 # Stage of one level, rerun when its inputs change: $(1) level, $(2) stamp, $(3) outputs, $(4) inputs, $(5) recipe target
+# kit.tcl sources clocked.tcl, whose procedures only the shift stages and the views call, so only
+# those stages list it.
 define hashed_stage
 @$(STAGE) $(FLOW_ROOT)/build/$(1)/stamps/$(2) "$(3)" "$(4)" $(MAKE) --no-print-directory -f $(FLOW_MK) $(5)
 endef
@@ -80,7 +82,7 @@ lane-early-views: lane-cts
 	$(call hashed_stage,vault_lane,early_views,$(LANE_EARLY_VIEWS),$(LANE_BUILD)/stamps/5_cts $(LANE_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/edge.tcl $(FLOW_TCL)/views.tcl,run-lane-early-views)
 
 lane-shift: lane-cts
-	$(call hashed_stage,vault_lane,5_shift,$(LANE_BUILD)/5_shift.odb,$(LANE_BUILD)/stamps/5_cts $(LANE_SHIFT_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/shift.tcl,run-lane-shift)
+	$(call hashed_stage,vault_lane,5_shift,$(LANE_BUILD)/5_shift.odb,$(LANE_BUILD)/stamps/5_cts $(LANE_SHIFT_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/clocked.tcl $(FLOW_TCL)/shift.tcl,run-lane-shift)
 
 lane-grt: lane-shift
 	$(call hashed_stage,vault_lane,6_grt,$(LANE_BUILD)/6_grt.odb,$(LANE_BUILD)/stamps/5_shift $(LANE_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/grt.tcl,run-lane-grt)
@@ -101,7 +103,7 @@ lane-gds: lane-final
 	$(call hashed_stage,vault_lane,gds,$(LANE_BUILD)/6_final.gds,$(LANE_BUILD)/stamps/6_final $(FLOW_TCL)/gds.sh,run-lane-gds)
 
 lane-views: lane-final
-	$(call hashed_stage,vault_lane,views,$(LANE_VIEWS) $(LANE_SHIFT_VIEWS),$(LANE_BUILD)/stamps/6_final $(LANE_SDC) $(LANE_SHIFT_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/edge.tcl $(FLOW_TCL)/views.tcl,run-lane-views)
+	$(call hashed_stage,vault_lane,views,$(LANE_VIEWS) $(LANE_SHIFT_VIEWS),$(LANE_BUILD)/stamps/6_final $(LANE_SDC) $(LANE_SHIFT_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/clocked.tcl $(FLOW_TCL)/edge.tcl $(FLOW_TCL)/views.tcl,run-lane-views)
 
 lane-check: lane-place
 	LEVEL=vault_lane BUILD_DIR=$(LANE_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -136,7 +138,7 @@ top-balance: top-cts
 	$(call hashed_stage,elver_dre,5_balance,$(TOP_BUILD)/5_balance.odb,$(TOP_BUILD)/stamps/5_cts $(LANE_VIEWS) $(TOP_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/edge.tcl $(FLOW_TCL)/balance.tcl,run-top-balance)
 
 top-shift: top-balance
-	$(call hashed_stage,elver_dre,5_shift,$(TOP_BUILD)/5_shift.odb,$(TOP_BUILD)/stamps/5_balance $(LANE_VIEWS) $(LANE_SHIFT_VIEWS) $(TOP_SHIFT_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/shift.tcl $(FLOW_ROOT)/flow/elver_dre/shift.tcl,run-top-shift)
+	$(call hashed_stage,elver_dre,5_shift,$(TOP_BUILD)/5_shift.odb,$(TOP_BUILD)/stamps/5_balance $(LANE_VIEWS) $(LANE_SHIFT_VIEWS) $(TOP_SHIFT_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/clocked.tcl $(FLOW_TCL)/shift.tcl $(FLOW_ROOT)/flow/elver_dre/shift.tcl,run-top-shift)
 
 top-grt: top-shift
 	$(call hashed_stage,elver_dre,6_grt,$(TOP_BUILD)/6_grt.odb,$(TOP_BUILD)/stamps/5_shift $(LANE_VIEWS) $(TOP_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_ROOT)/flow/elver_dre/grt.tcl,run-top-grt)

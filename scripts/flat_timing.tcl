@@ -167,6 +167,7 @@ proc suppress_message {tool id} {
   suppress_msg $id
 }
 source $platform_dir/liberty_suppressions.tcl
+source [file join $repo_dir flow scripts clocked.tcl]
 foreach library $libraries {
   read_liberty $library
 }
@@ -196,9 +197,16 @@ puts [format "Linked %d cells, %d of them in the lanes" [sta::network_leaf_insta
   [tcl::mathop::+ {*}[dict values $lane_cells]]]
 
 # Read the top constraints with the trees built
+# In shift the clock gates' SE pins are held at 0 first, as in every shift session of the project:
+# with them held by scan_en the lanes' tracker entries and the top's ingress FIFO entries would get
+# no clock and no check. The session stops if any register has no clock.
+if {$mode eq "shift"} {
+  hold_gates_open
+}
 set ::clock_tree_built 1
 run_strict "read_sdc" [list read_sdc $sdc_file]
 set_propagated_clock [all_clocks]
+require_clocked_registers "flat timing, $mode at $corner"
 
 # Carry the lane's own exceptions up to the flat design
 # The top constraints name only the top's synchronizers and the top's descriptor RAM, so the

@@ -96,16 +96,14 @@ read_db $database
 read_kit_corners $corners
 set ::clock_tree_built 1
 # In shift, open the clock gates to the scan clock as the flow's shift stage does
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so with scan_en held the
-# gated registers were untimed here and left out of the scan clock's mean arrival, which the
-# port budgets count from, while sign-off times them through the gates: the lane's shift row read
-# -65.13 ps at SS where sign-off read -9.2 ps on the same chain head (run r28).
+# With the gates held by scan_en the gated registers would get no clock and no check, while
+# sign-off times them through the gates. The session stops if any register has no clock.
 if {$mode eq "shift"} {
-  set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
-  suppress_message STA 1521
+  hold_gates_open
 }
 read_sdc_strict $sdc_file
 set_propagated_clock [all_clocks]
+require_clocked_registers "hold summary, $mode"
 
 # Read the extracted wires, one set for every corner
 foreach corner $corners {

@@ -128,6 +128,9 @@ proc read_sdc_strict {file} {
   }
 }
 
+# Clock gates held open in shift, and the check that every register has a clock
+source [file join [file dirname [info script]] clocked.tcl]
+
 # Hold exceptions of the flow's own repair
 # The top once left its vault inputs out of hold repair: their budget counts from the vault clock
 # at the die edge, and the lane's views of run r15 asked about 100 ps of hold at SS at every vault

@@ -7,17 +7,13 @@ read_kit_corners {SS FF}
 set ::clock_tree_built 1
 
 # Open the clock gates to the scan clock before the constraints are read
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so with scan_en held the gated
-# registers (the tracker entries) were untimed here and left out of the mean clock arrival, while
-# sign-off times them through the gates. A chain head such as scan_in[0] then kept a hold miss of
-# 67 ps at SS. The gates' SE pins are held at 0 instead, which the port's constant then contradicts
-# (STA-1521), and the scan flops still take scan_en at 1. The top's ingress FIFOs have 64 such
-# gates: with them held, the top's own shift timing read +18.4 ps of hold at SS where sign-off read
-# -21.8 ps behind them (run r27), so both levels open them.
-set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
-suppress_message STA 1521
+# With the gates held by scan_en the gated registers (the lane's tracker entries, the top's ingress
+# FIFO entries) would get no clock here and be left out of the mean clock arrival, while sign-off
+# times them through the gates. The stage stops if any register is still without a clock.
+hold_gates_open
 read_sdc_strict $::env(SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
+require_clocked_registers "shift stage"
 set block [ord::get_db_block]
 set report_dir [file join $build_dir reports]
 

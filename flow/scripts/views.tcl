@@ -44,17 +44,19 @@ close $sink
 # counts the hold of a chain head such as scan_in[3] from the vclk pin: the top's shift stage,
 # reading the functional views, padded too little there, and flat timing read -136.9 ps of shift
 # hold at SS into lane 0's chain head (run r30). The top's shift stage reads these views instead.
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so, as in the shift stages,
-# the gates' SE pins are held at 0 and the scan flops still take scan_en at 1.
+# As in the shift stages, the gates' SE pins are held at 0 and the scan flops still take scan_en
+# at 1; the views stop if any register is still without a clock.
 if {$view_mode eq "shift"} {
-  set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
-  suppress_message STA 1521
+  hold_gates_open
 }
 
 # Time the built trees, so that each arc carries its own clock insertion
 set ::clock_tree_built 1
 read_sdc_strict $view_sdc
 set_propagated_clock [all_clocks]
+if {$view_mode eq "shift"} {
+  require_clocked_registers "shift views"
+}
 
 # Read the extracted wires of a routed lane, or estimate those of a placed one
 if {$view_source eq "6_final"} {
