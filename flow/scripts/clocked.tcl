@@ -9,24 +9,47 @@ proc hold_gates_open {} {
   suppress_message STA 1521
 }
 
-# Stop the session when any register clock pin has no clock arriving, so that a clock stopped by a
+# Stop the session when any register gets no active clock edge, so that a clock stopped by a
 # constant cannot leave registers untimed without a word
+# The clocks property and sta::is_clock follow the clock network and ignore constants, and an ICG
+# whose SE is held at 1 still passes the clock's falling edge, so the check asks instead whether the
+# register launches anything: an output with no arrival at all means that no active edge reaches it.
+proc has_arrival {pin} {
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set paths [$vertex path_iterator $edge max]
+      set found [$paths has_next]
+      $paths finish
+      if {$found} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc require_clocked_registers {what} {
-  set pins [all_registers -clock_pins]
-  set unclocked {}
-  foreach pin $pins {
-    if {![sta::is_clock $pin]} {
-      lappend unclocked [get_full_name $pin]
+  sta::find_timing
+  set launching {}
+  set registers {}
+  foreach pin [all_registers -output_pins] {
+    set register [get_full_name [get_cells -of_objects $pin]]
+    dict set registers $register 1
+    if {![dict exists $launching $register] && [has_arrival $pin]} {
+      dict set launching $register 1
     }
   }
-  if {[llength $pins] == 0} {
-    error "$what: no register clock pin found"
+  if {[dict size $registers] == 0} {
+    error "$what: no register found"
   }
-  if {[llength $unclocked] > 0} {
-    foreach name [lrange $unclocked 0 9] {
-      puts "Unclocked register clock pin: $name"
+  set silent [lmap register [dict keys $registers] {
+    expr {[dict exists $launching $register] ? [continue] : $register}
+  }]
+  if {[llength $silent] > 0} {
+    foreach register [lrange $silent 0 9] {
+      puts "Register without an active clock edge: $register"
     }
-    error "$what: [llength $unclocked] of [llength $pins] register clock pins have no clock"
+    error "$what: [llength $silent] of [dict size $registers] registers get no active clock edge"
   }
-  puts "$what: all [llength $pins] register clock pins have a clock"
+  puts "$what: all [dict size $registers] registers get an active clock edge"
 }
