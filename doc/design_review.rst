@@ -48,7 +48,7 @@ First review
    * - R7
      - A vault reset returns a done toggle to 0, the core counts the lane as done, and a half-written descriptor completes with status 0. A core reset alone makes the APB toggles replay the last write.
      - serious
-     - Toggles under the coupling, status 2 for descriptors on a reset lane, ``apb_pslverr`` for an access pending at a core reset.
+     - Toggles under the coupling, status 2 for descriptors on a reset lane, ``apb_pslverr`` for an access that the register file has not served when a core reset reaches it.
      - ``+test=resets`` (status 2), ``+test=apb`` (no register change after a core reset)
    * - R8
      - A host-lock request taken just before a core reset gets no answer. After the reset the table is empty while a lane still holds a write, so a host write that passes can be overwritten.
@@ -138,7 +138,7 @@ Second review
      - Lane 0 has many reads outstanding when the core is reset alone. The vault keeps delivering the owed beats, and they land in tracker entries that a new job has reused.
      - serious
      - fixed
-     - The vault port keeps its offered requests and outstanding count through a core-only reset and discards every old return before the lane reports ready.
+     - Through a core-only reset the vault port keeps its outstanding count, finishes the requests that it holds (the offered one and at most one more on each channel) and makes no other, and discards every old return before the lane reports ready.
      - ``+test=resets`` (owed reads across a core reset), ``+test=minreset``, ``make -C murphi faults``
    * - S2
      - Vault 3 is reset alone during an eight-vault gather. The other lanes are left with half a job and no way forward, or the locks are released while they still hold writes.

@@ -1,7 +1,7 @@
 Elver-DRE integration notes
 ===========================
 
-Elver-DRE is one hard macro, ``elver_dre``, a rectangle of about 2.9:1 whose outline is given by its LEF, and the die carries two of them, each beside the eight vault controllers that it serves. These notes list what you must provide around it. Port functions are in the interface description, and the reasons behind the numbers are in the specification.
+Elver-DRE is one hard macro, ``elver_dre``, a rectangle of about 2.9:1, and the die carries two of them, each beside the eight vault controllers that it serves. ``make signoff`` builds its GDS, DEF, netlist, SPEF and SDC, and the LEF and Liberty of its partition ``vault_lane`` (see Hand-off views). The LEF and Liberty of ``elver_dre`` itself are not built. These notes list what you must provide around it. Port functions are in the interface description, and the reasons behind the numbers are in the specification.
 
 Placement and pins
 ------------------
@@ -85,7 +85,7 @@ All four reset pins are active low and asynchronous. Each has its own synchroniz
 
 ``vrstN_n`` must also reset the engine port of vault controller N. The lane forgets its outstanding reads when its vault is reset, so the controller must drop every request and return of the engine port while ``vrstN_n`` is asserted and must not return them afterwards.
 
-A core reset discards every queued and in-flight descriptor without a completion, so your descriptor source must resubmit them. A vault reset ends every in-flight descriptor with status 2 on ``desc_done_status``, and leaves queued descriptors queued. Their destinations may be partly written, so resubmit them as needed. An APB access that is pending when the core resets ends with ``apb_pslverr``.
+A core reset discards every queued and in-flight descriptor without a completion, so your descriptor source must resubmit them. A vault reset ends every in-flight descriptor with status 2 on ``desc_done_status``, and leaves queued descriptors queued. Their destinations may be partly written, so resubmit them as needed. A permute in place (s = d) that a core reset discards or a vault reset aborts may leave its region partly permuted, with no record of which beats, so it must not be resubmitted as it stands. The same holds for one whose completion was still queued at a core reset. An APB access that the register file has not served when the core reset reaches it ends with ``apb_pslverr``.
 
 Stopped vault clocks
 --------------------
@@ -115,6 +115,8 @@ In shift mode drive ``test_mode`` and ``scan_en`` to 1 and run ``scan_clk``. The
 Hand-off views
 --------------
 
+``make signoff`` builds the views below. Each level's files lie in ``build/<level>/``.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -122,16 +124,20 @@ Hand-off views
    * - view
      - content
    * - GDS
-     - Top-level layout with the eight lanes and all macros merged.
+     - ``6_final.gds`` of each level. The top's merges the lane's. The register files and the RAM are empty cells, because the kit ships no layout for them.
+   * - DEF and database
+     - Routed ``6_final.def`` and ``6_final.odb`` of each level. The top's DEF gives its outline and pins.
    * - LEF
-     - Abstract of ``elver_dre`` for die placement and routing, and of ``vault_lane`` (``build/vault_lane/vault_lane.lef``).
+     - ``vault_lane`` only (``vault_lane.lef``). The top's LEF is not built.
    * - Liberty
-     - Timing models of ``elver_dre`` and of ``vault_lane`` at SS, TT and FF (``build/vault_lane/vault_lane_<corner>.lib``).
+     - ``vault_lane`` only, at SS, TT and FF, in ``func`` (``vault_lane_<corner>.lib``) and ``shift`` (``shift/vault_lane_<corner>.lib``). The top's Liberty is not built.
    * - netlist
-     - Verilog gate-level netlists of the top and the partition.
+     - Verilog gate-level ``6_final.v`` of each level.
    * - SPEF
-     - Extracted parasitics of the top and the partition.
+     - Extracted parasitics ``6_final.spef`` of each level.
    * - SDC
-     - ``constraints/elver_dre.func.sdc`` and ``constraints/elver_dre.shift.sdc``, and the partition's ``vault_lane.func.sdc`` and ``vault_lane.shift.sdc``.
+     - ``constraints/elver_dre.func.sdc``, ``constraints/elver_dre.shift.sdc``, ``constraints/vault_lane.func.sdc`` and ``constraints/vault_lane.shift.sdc``, and the ``6_final.sdc`` that the flow writes for each level.
+   * - pictures
+     - Routed layout of each level, ``reports/<level>_route.png``.
 
-``make lane-views`` builds the partition's LEF and Liberty. The flow currently ends at placement, so the other views are not built yet. Figures in the Liberty that rest on the SRAM macros' typical-only models, which sign-off derates by 10%, are estimates.
+``make lane-views`` builds the partition's LEF and Liberty alone. Figures in the Liberty that rest on the SRAM macros' typical-only models, which sign-off derates by 10%, are estimates.

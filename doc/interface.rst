@@ -76,7 +76,7 @@ Descriptor port (clk_core)
    * - ``desc_valid``
      - in
      - 1
-     - A descriptor is offered on ``desc_data``.
+     - A descriptor is offered on ``desc_data``. While ``desc_ready`` is low, ``desc_valid`` and ``desc_data`` may change or be withdrawn.
    * - ``desc_data``
      - in
      - 256
@@ -98,7 +98,7 @@ Descriptor port (clk_core)
      - 2
      - 0 done, 1 rejected at decode, 2 aborted by a vault reset.
 
-Descriptors complete in any order. At most one completion leaves per cycle, and a queue of eight entries keeps completions that arise in the same cycle. Rejected descriptors complete in decode order. Behind the input register, the queue and decode together hold 64 descriptors that are not yet claimed or rejected, and ``desc_ready`` stays low while they are full. After a core reset, descriptors that were queued or in flight are discarded without a completion.
+Descriptors complete in any order. At most one completion leaves per cycle, and a queue of eight entries keeps completions that arise in the same cycle. Rejected descriptors complete in decode order. Behind the input register, the queue and decode together hold 64 descriptors that are not yet claimed or rejected, so 65 descriptors are taken before ``desc_ready`` stays low (64 counted in ``STATUS[14:8]``). After a core reset, descriptors that were queued or in flight are discarded without a completion.
 
 Host-lock port (clk_core)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -176,7 +176,7 @@ APB3 port (pclk)
      - 1
      - Error response, valid with ``apb_pready``.
 
-An access ends with ``apb_pslverr``, has no effect and reads 0 when its address is not a register, when ``apb_paddr[1:0]`` is not 0, when the core is in reset, or when it is pending at the start of a core reset. A write to a read-only register is ignored without an error.
+An access ends with ``apb_pslverr``, has no effect and reads 0 when its address is not a register, when ``apb_paddr[1:0]`` is not 0, when the core is in reset, or when the register file has not served it before the core reset reaches it (clk_core edge 4, see Latencies). An access that the register file served before that edge ends normally, with its data or effect, even when ``apb_pready`` comes after ``core_rst_n`` fell. A write to a read-only register is ignored without an error.
 
 Vault ports (vclkN)
 ~~~~~~~~~~~~~~~~~~~
@@ -206,7 +206,7 @@ Vault N has the ports below, all on vclkN. Every channel follows valid and ready
    * - ``vaultN_rd_req_tag``
      - out
      - 6
-     - Tracker entry, 0 to ``TRACKER_DEPTH`` - 1 (31 by default), given out in circular order. A tag is reused only after its return has been taken.
+     - Tracker entry, 0 to ``TRACKER_DEPTH`` - 1 (31 by default), given out in circular order, which restarts at tag 0 after every reset or flush of the lane. A tag is reused only after its return has been taken.
    * - ``vaultN_rd_rsp_valid``
      - in
      - 1
@@ -318,7 +318,7 @@ The registers sit in clk_core behind the APB bridge, at byte offsets from the bl
    * - 0x004
      - ``CTRL``
      - RW
-     - [0] ``enable``. When 0, no descriptor is claimed. Descriptors in flight finish and the queue keeps filling.
+     - [0] ``enable``. When 0, no descriptor is claimed. Descriptors in flight finish and the queue keeps filling. Decode goes on, so a descriptor at the head of the queue that fails decode still completes with status 1 (also during an abort).
      - 0x0000_0001
    * - 0x008
      - ``SETTLE``
@@ -389,7 +389,7 @@ The partition has the parameter ``TRACKER_DEPTH`` (32 to 64, 32 by default). Its
    * - ``job_data``
      - in
      - 64
-     - Job words 0 to 3 on four consecutive cycles (format below). Shared by all lanes.
+     - Job words 0 to 3 on four consecutive cycles (format below). Word 0 of the next job may follow word 3 on the next cycle. Shared by all lanes.
    * - ``job_flush``
      - in
      - 1
@@ -401,7 +401,7 @@ The partition has the parameter ``TRACKER_DEPTH`` (32 to 64, 32 by default). Its
    * - ``job_lane_ready``
      - out
      - 1
-     - Rises after the coupling has released both sides, no read is outstanding and no write is offered. Falls only when the coupling resets the lane.
+     - Rises after the coupling has released both sides, no read is outstanding and no write is held. Falls only when the coupling resets the lane.
    * - ``xb_src_valid``
      - out
      - 1
@@ -445,7 +445,7 @@ The partition has the parameter ``TRACKER_DEPTH`` (32 to 64, 32 by default). Its
    * - ``xb_dst_drain``
      - out
      - 8
-     - Registered drain pointer, the next slot to drain. The window is [drain, drain + 128) modulo 256.
+     - Registered drain pointer, the next slot to drain, 0 after every reset or flush of the lane. The window is [drain, drain + 128) modulo 256.
 
 .. list-table:: Vault edge (vclk)
    :header-rows: 1
@@ -563,7 +563,7 @@ The table gives the outcome wherever two requests can meet on one address or res
      - The lane is not ready until its coupling completes. Nothing else changes.
    * - Core reset and vault reset together
      - Descriptors are discarded without completion, as for a core reset alone.
-   * - APB access during a core reset, or pending when it starts
+   * - APB access during a core reset, or not served when the reset reaches the register file
      - Ends with ``apb_pslverr``, no effect, reads 0.
    * - APB access just after ``prst_n`` rises
      - Extended with wait states until the bridge and the register file are back in step.

@@ -186,11 +186,11 @@ Descriptors are claimed in queue order. The head of the queue is claimed when al
 * The new source does not overlap any valid destination entry, and the new destination does not overlap any valid entry.
 * Every lane that owns source or destination beats of the descriptor reports ``job_lane_ready``.
 
-A descriptor that cannot be claimed stays at the head and holds every descriptor behind it. The claim writes both entries. The dispatcher then waits ``SETTLE`` core cycles so that host accesses that passed before the claim reach their vaults, and sends the four job words to the participating lanes only. Each participating lane pulses ``job_done`` once per job, in job order. The top keeps a four-deep queue of flight numbers per lane and clears that lane in the flight's lane mask on each pulse. When the mask is empty the descriptor completes with status 0 and both entries are released.
+A descriptor that cannot be claimed stays at the head and holds every descriptor behind it. The claim writes both entries. The dispatcher then waits ``SETTLE`` core cycles so that host accesses that passed before the claim reach their vaults, and sends the four job words to the participating lanes only. Each participating lane pulses ``job_done`` once per job, in job order. The top keeps a four-deep queue of flight numbers per lane and clears that lane in the flight's lane mask on each pulse. When the mask is empty the descriptor completes with status 0. Both entries are released before its ``desc_done_valid`` pulse.
 
 A source entry holds host writes and a destination entry holds every host access. The host launches a request on a clk_core edge. The request is registered at the pins (edge 1), compared in the following cycle, the answer is registered at the pins (edge 2), and the host captures it on edge 3. The compare uses the table's next state, so an entry that is claimed at edge 2 already holds the request, and an entry released at edge 2 no longer does. A request whose answer is captured on the claim edge itself counts as passed before the claim, which is why ``SETTLE`` must cover the host's path from the capture of a pass to the vault.
 
-After a core reset the table is empty, but a lane can still hold a write that it offered before the reset. Eight post-reset hold bits, one per vault, cover this. They are set while the core reset is asserted, and bit N clears when lane N reports ``job_lane_ready``, so a request for vault N (``lock_req_addr[6:4]`` = N) is held until lane N has finished its last write. A stopped vault clock therefore holds host access to its own vault only. The pipeline registers are not reset, so every request is answered on its third edge, also across a core reset.
+After a core reset the table is empty, but a lane can still hold writes from before the reset. Eight post-reset hold bits, one per vault, cover this. They are set while the core reset is asserted, and bit N clears when lane N reports ``job_lane_ready``, so a request for vault N (``lock_req_addr[6:4]`` = N) is held until lane N has finished its last write. A stopped vault clock therefore holds host access to its own vault only. The pipeline registers are not reset, so every request is answered on its third edge, also across a core reset.
 
 Throughput and sizing
 ---------------------
@@ -199,7 +199,7 @@ The block sustains one beat per vclk on all eight vaults at once. A 64 KB relayo
 
 Each source has an ingress FIFO of eight credit-fed entries (``INGRESS_DEPTH``) and a launch register that is loaded on the grant edge, so a source can be granted in every core cycle. The lane sends every beat, tile rows included, as soon as it holds a credit. The crossbar grants a tile only when all four of its rows are in the FIFO, and then on four consecutive cycles, so the destination receives the rows back to back. The transpose sets the depth. With six entries, and a lane that sent a tile only with four credits in hand, the crossbar's unit testbench moved a transpose at only 0.45 to 0.73 beat per core cycle.
 
-A tracker entry lives for the vault round trip plus four vclk cycles of port and release registers. Full rate therefore holds while the round trip is at most ``TRACKER_DEPTH`` - 4 vclk cycles. ``TRACKER_DEPTH`` is 32 by default.
+A tracker entry lives for the vault round trip, counted in vclk edges from a read request's handshake to its return's handshake, plus four vclk cycles of port and release registers. Full rate therefore holds while the round trip is at most ``TRACKER_DEPTH`` - 4 vclk cycles. ``TRACKER_DEPTH`` is 32 by default.
 
 .. list-table:: Round trip covered at full rate
    :header-rows: 1
@@ -245,13 +245,13 @@ Resets
 
 Every flip-flop has a synchronous reset where it needs one, because no ASAP7 scan flop has an asynchronous one. Each raw reset pin has a two-flop synchronizer in its own domain. The synchronized core reset reaches every lane through a fixed register pipeline, so all lanes leave reset in the same cycle. No port accepts a transfer while the logic behind it is in reset.
 
-The two sides of a Gray FIFO or toggle must never be reset apart, so each lane couples its two domains with a four-phase request and acknowledge in each direction. A reset of either side raises a request that is synchronized into the other side, and both sides hold their FIFO pointers, synchronizer stages, toggles and job state in reset until the other side has acknowledged and released. ``job_lane_ready`` rises only after both sides are released, no read is outstanding and no write is offered, and it falls only when the coupling resets the lane. It does not follow the outstanding-read count during normal traffic.
+The two sides of a Gray FIFO or toggle must never be reset apart, so each lane couples its two domains with a four-phase request and acknowledge in each direction. A reset of either side raises a request that is synchronized into the other side, and both sides hold their FIFO pointers, synchronizer stages, toggles and job state in reset until the other side has acknowledged and released. ``job_lane_ready`` rises only after both sides are released, no read is outstanding and no write is held, and it falls only when the coupling resets the lane. It does not follow the outstanding-read count during normal traffic.
 
 Core reset alone
-   The top clears its queue, flights, lock table, counters and registers, and the crossbar clears its FIFOs and flight orders. Descriptors that were queued or in flight are discarded without a completion. The post-reset hold bits are set. An APB access that is pending at the reset ends with ``apb_pslverr``, and APB accesses during the reset end with ``apb_pslverr``, have no effect and read 0. Every lane resets its core side and, through the coupling, its job state, FIFOs and toggles. The vault port keeps its offered read and write requests and its count of outstanding reads. It accepts and discards every return until the count is 0 and makes no new request, so an old return can never land in a tracker entry that a new job has reused. The lane reports ready, and its hold bit clears, once the offered write has been accepted and the count is 0.
+   The top clears its queue, flights, lock table, counters and registers, and the crossbar clears its FIFOs and flight orders. Descriptors that were queued or in flight are discarded without a completion. The post-reset hold bits are set. An APB access that the register file has not served when the reset reaches it ends with ``apb_pslverr``, and APB accesses during the reset end with ``apb_pslverr``, have no effect and read 0. Every lane resets its core side and, through the coupling, its job state, FIFOs and toggles. The vault port keeps its count of outstanding reads and finishes the requests that it holds, the offered one and at most one more on each channel, and makes no other request. It accepts and discards every return until the count is 0, so an old return can never land in a tracker entry that a new job has reused. The lane reports ready, and its hold bit clears, once it holds no write and the count is 0.
 
 Reset of one vault alone
-   Lane N clears its whole vault side, including its offered requests and its outstanding count, and keeps ``vaultN_rd_rsp_ready``, ``vaultN_rd_req_valid`` and ``vaultN_wr_valid`` at 0 from the time the reset has passed the lane's synchronizer until the coupling completes (the interface description gives the cycle). The coupling resets the core side of lane N, and its ``job_lane_ready`` falls. The top sees a lane that was ready fall without a flush and aborts. It stops claiming and dispatching, asserts ``job_flush`` to all lanes for four cycles and clears the crossbar, its flight orders included. A flushed lane behaves as after a core reset, so it finishes its offered requests and discards its returns. When every lane used by an in-flight descriptor is ready again, every in-flight descriptor completes with status 2 and releases its locks, the next slots and per-lane flight queues are cleared, and normal operation resumes. Because the locks are released only after all lanes are idle, no engine write lands after the release. Queued descriptors stay queued, and a descriptor whose lanes all reported done before the flush completes with status 0.
+   Lane N clears its whole vault side, including its offered requests and its outstanding count, and keeps ``vaultN_rd_rsp_ready``, ``vaultN_rd_req_valid`` and ``vaultN_wr_valid`` at 0 from the time the reset has passed the lane's synchronizer until the coupling completes (the interface description gives the cycle). The coupling resets the core side of lane N, and its ``job_lane_ready`` falls. The top sees a lane that was ready fall without a flush and aborts. It stops claiming and dispatching, asserts ``job_flush`` to all lanes for four cycles and clears the crossbar, its flight orders included. A flushed lane behaves as after a core reset, so it finishes the requests that it holds and discards its returns. When every lane used by an in-flight descriptor is ready again, every in-flight descriptor completes with status 2 and releases its locks, the next slots and per-lane flight queues are cleared, and normal operation resumes. Because the locks are released only after all lanes are idle, no engine write lands after the release. Queued descriptors stay queued, and a descriptor whose lanes all reported done before the flush completes with status 0.
 
 APB reset alone
    The bridge clears its state and raises a coupling request toward the register file. It starts no access until the register file has echoed the request and the echo has fallen again, so an access in the first cycles after ``prst_n`` rises is extended with wait states. The register contents are kept.
@@ -277,14 +277,14 @@ APB reset alone
      - 8 pclk
      - 8 pclk cycles (80 ns)
 
-A synchronizer counts three cycles for a raw pin (one to sample, two flops) and two for a coupling level. The post-reset hold bits must not clear before every lane's ``job_lane_ready`` has fallen, which takes about 8 clk_core cycles from the assertion of ``core_rst_n`` (4 to the lane's pin, the lane's input register, its ready register and the top's copy). The hold bits are forced and the top's copy of the ready bits is cleared for the whole reset, so the 50 ns minimum covers this. Every clock of the domains involved must run during the reset. The couplings keep their request until it is acknowledged, so a shorter pulse that the synchronizer sees on two edges is still handled correctly, but only the lengths above and an APB reset of two pclk cycles are tested. The host-lock pipeline needs the synchronized core reset on at least two consecutive edges (see Lock models).
+A synchronizer counts three cycles for a raw pin (one to sample, two flops) and two for a coupling level. The post-reset hold bits must not clear before every lane's ``job_lane_ready`` has fallen, which takes about 8 clk_core cycles from the assertion of ``core_rst_n`` (4 to the lane's pin, the lane's input register, its ready register and the top's copy). The hold bits are forced and the top's copy of the ready bits is cleared for the whole reset, so the 50 ns minimum covers this. Every clock of the domains involved must run during the reset. Pulses shorter than the minimum lengths in the table are not allowed. The host-lock pipeline needs the synchronized core reset on at least two consecutive edges (see Lock models).
 
 Second review
 -------------
 
 A second review of the plan found five cases, settled as follows.
 
-1. Old vault reads returning into reused tracker tags after a core reset alone. The vault port keeps its offered requests and its outstanding count through any coupling that is not a vault reset and discards every old return before the lane reports ready.
+1. Old vault reads returning into reused tracker tags after a core reset alone. Through any coupling that is not a vault reset, the vault port keeps its outstanding count, finishes the requests that it holds and makes no other, and discards every old return before the lane reports ready.
 2. One vault reset leaving the other lanes stuck and releasing locks early. The abort sequence above flushes every lane, lets the outstanding vault requests and returns finish, and only then ends the in-flight descriptors with status 2 and releases their locks.
 3. A lane that a descriptor skips losing count of destination slots. The dispatcher keeps the next slot of every destination lane and sends the starting slots with every job.
 4. One stopped vault clock blocking host access to all eight vaults after a core reset. There is one post-reset hold bit per lane, selected by ``lock_req_addr[6:4]`` and cleared when that lane reports ready.
