@@ -17,7 +17,7 @@ all: lint bench
 help:
 	@echo "make lint        Verilator lint of both levels"
 	@echo "make bench       lock, design and bench checks of both levels"
-	@echo "make mutants     bench, coverage of mutants at both levels"
+	@echo "make mutants     lock, design, bench, coverage and mutants of the top"
 	@echo "make model       region-lock Murphi models (outside CI)"
 	@echo "make lane-place  lane flow through placement (also lane-synth, lane-floorplan, lane-pdn)"
 	@echo "make lane-cts    lane clock trees, then lane-views, lane-clocks, lane-check, lane-image"
@@ -47,7 +47,7 @@ bench:
 	$(SIGNOFF) run signoff/elver_dre.toml --only lock,design,bench -j $(JOBS) --out $(CI_OUT)/elver_dre-function
 
 mutants:
-	$(SIGNOFF) run signoff/elver_dre.toml --only lock,design,bench,mutants -j $(JOBS) --out $(CI_OUT)/elver_dre-mutants
+	$(SIGNOFF) run signoff/elver_dre.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(CI_OUT)/elver_dre-mutants
 
 # Writer preparation proof; the wrong and unheld tasks must fail
 formal:
@@ -69,7 +69,7 @@ ci: ci-function ci-flow ci-early ci-checks
 	@echo "ci: 7 passed, 0 failed"
 
 ci-function: mutants
-	$(SIGNOFF) run signoff/vault_lane.toml --only lock,design,bench -j $(JOBS) --out $(CI_OUT)/vault_lane-function
+	$(SIGNOFF) run signoff/vault_lane.toml --only lock,design,bench,coverage -j $(JOBS) --out $(CI_OUT)/vault_lane-function
 
 ci-flow: lane-place lane-check
 
