@@ -61,8 +61,8 @@ from floorplan on the pinned counts; `make signoff` has not run again in a clean
 |---|---|---|---|
 | 64 KB relayout, vclk0 cycles from first read return to last write | at most 600 | 537 (worst of gather, permute, 128 x 128 transpose) | r13, `+test=workload` |
 | read-port idle cycles between jobs | 0 | 0 | r13, `+test=backtoback` |
-| coverage from the bench, lines / branches | 90% | 100% / 100% at both levels | r13 |
-| mutants caught, all / control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (the 20th proved equivalent) | r13 |
+| coverage from the bench, lines / branches | 90% | 100% / 100% at both levels (top 1,496 lines and 645 branches, lane 722 and 323) | r35, `make ci` |
+| mutants caught, all / control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (the survivor, mutant 101, proved equivalent in `formal/`) | r35, `make ci` |
 | lane cells | about 22,000 (ceiling 44,000) | 37,148 synthesized, 47,448 routed | r29 |
 | top cells | about 17,000 (ceiling 51,000) | 66,739 by the sign-off run (buffers and ties aside), 100,333 routed, over the ceiling | r34 |
 | SRAM macros | 49 | 49 (six per lane, one at the top) | r15 |
@@ -88,6 +88,11 @@ The RTL is frozen at commit 2112850. Its last change rewrote one index into a pa
 in `rtl/top/xb_ingress_fifo.sv` through a local, because Icarus could not compile it (the four-state
 check); the logic is the same and the bench passes. A later RTL change needs a reason from a report,
 a review or a failing test, and is recorded in `runs/`.
+
+The RTL changed once after the freeze, at commit 4cda0e4 (run r35): decode counts each destination
+lane's transpose beats with the tile-column count in 11 bits, because a transpose with C of 4,093 to
+4,096 never completed. The bench's errors run ends with two such transposes, checked against the
+reference model.
 
 The bench changed after the freeze for a failing test (run r20): the top's gate-level runs from
 random starts stopped at the first clock edge on a lane assertion, before the power-up reset had
@@ -203,7 +208,7 @@ for `make model`. Nothing else is downloaded.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: lock, design, bench and mutants of the top, the lane's bench where it stands, the lane flow through placement with its floorplan and scan check, `signoff run --early` on both levels, the four-state simulation and the writer proof |
+| `make ci` | the test command, run by `.ci/run`: lock, design, bench, coverage and mutants of the top, lock, design, bench and coverage of the lane, the lane flow through placement with its floorplan and scan check, `signoff run --early` on both levels, the four-state simulation and the writer proof |
 | `make signoff` | both levels to GDS, `signoff run` whole on each, then `make checks`; it ran end to end from a clean checkout in run r33 (see Open); `NUM_CORES` no longer changes a flow stage's result, since the stages pin their thread counts |
 | `make checks` | the project's own checks on the routed levels: floorplan and scan, clocks, scan shift, four-state, flat timing, hold summary, hold-buffer and SLVT shares and utilization, the writer proof |
 | `make lint`, `make bench`, `make model`, `make formal` | Verilator lint, lock, design and bench checks of both levels, the Murphi models, the writer proof |
