@@ -379,3 +379,13 @@ um2 of placed standard cells. A dash means the stage that gives the figure was n
      - 0 (global route)
      - 1 router marker after seven passes; LVS and DRC find nothing
      - 14,146 um2 of top cells, 100,333 cells; hold buffers 9.88% (top)
+   * - r35 (both)
+     - 534950e
+     - vault_lane and elver_dre from an empty build folder on a new machine, ``make lane-gds lane-views lane-route-image``, then ``make top-gds top-route-image`` (decode counts TC in 11 bits; every shift STA session holds the clock gates open and stops on a register without an active clock edge), then ``signoff run`` whole on both levels and the project's checks
+     - GDS and whole sign-off runs; lane SIGNOFF PASS (27 checks), top SIGNOFF FAIL (22 passed)
+     - -20.2 (top clk_core, extracted, SS; 3 endpoints)
+     - -34.3
+     - top SS / TT met, FF -2.0 on 3 in both modes; flat func FF -34.37 on 613, flat shift SS -5.90, FF -34.37 (all registers clocked)
+     - 0 (global route)
+     - top: 1 router marker after seven passes, 2 DRC markers (M4.S.1) at its spot, LVS clean; lane: 0, DRC and LVS clean
+     - 14,075 um2 of top cells, 100,497 cells; hold buffers 10.26% (top), 9.34% (lane)
