@@ -73,7 +73,7 @@ simulation.
 | router and DRC markers | 0 | lane: 0 router markers, DRC and LVS clean in the sign-off run; top: 1 router marker after seven passes (Metal Spacing on M4 at destination multiplexer 0), LVS traces without a short, DRC finds two M4.S.1 markers at that spot in its 390 windows | r35 |
 | scan shift | every chain | the lane's 8 chains, longest 1,238 flops, 1,302 cycles, and the top's 68 chains, longest 5,341 flops, 5,405 cycles, on the final netlists | r35 |
 | four-state control outputs after reset | none unknown | 30 of 30 (top) and 14 of 14 (lane), RTL and synthesized | r35, `make four-state` |
-| CI on a clean clone | about 20 min | 24 min 48 s on a fresh clone of 534950e (`.ci/run`, empty home, "ci: 7 passed, 0 failed") | r35 |
+| CI on a clean clone | about 20 min | 19 min 46 s on a fresh clone of f9d38a1 (`.ci/run`, empty home, "ci: 7 passed, 0 failed"; 24 min 48 s on 534950e); the next commit changes only this file | r35 |
 
 ### RTL freeze
 
@@ -143,6 +143,8 @@ Each item that the sign-off command judges stands in `signoff/pending` with its 
   before the thread counts were pinned; both sign-off runs failed there, see its record). Run r35
   built every stage of both levels from an empty build folder in the main checkout, on the pinned
   counts.
+* The bench's APB reset run applies a pulse of two pclk cycles, shorter than the specification's
+  minimum of eight, which the specification does not allow; the run passes.
 * Mutant 101 is proved equivalent in `formal/`; the sign-off run lists it as a survivor and passes the mutants check (run r19).
 * Repeated code: `tb/four_state_tb.sv` samples the top and the lane with the same code,
   `flat_timing.tcl` restates the lane's crossing exceptions, the top's global-route and route
