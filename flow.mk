@@ -54,7 +54,7 @@ endef
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-early-views lane-shift lane-grt lane-route lane-eco lane-clock-slew lane-final lane-gds
 .PHONY: lane-views lane-check lane-clocks lane-image lane-route-image
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-balance top-shift top-grt top-droute top-route top-final top-gds top-check top-clocks
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-balance top-shift top-grt top-droute top-route top-touch top-final top-gds top-check top-clocks
 .PHONY: top-image top-route-image
 
 # Vault lane
@@ -147,10 +147,13 @@ top-droute: top-grt
 	$(call hashed_stage,elver_dre,6_droute,$(TOP_BUILD)/6_droute.odb,$(TOP_BUILD)/stamps/6_grt $(FLOW_TCL)/kit.tcl $(FLOW_ROOT)/flow/elver_dre/route.tcl,run-top-droute TOP_HOLD_ECO=$(TOP_HOLD_ECO))
 
 top-route: top-droute
-	$(call hashed_stage,elver_dre,6_route,$(TOP_BUILD)/6_route.odb,$(TOP_BUILD)/stamps/6_droute $(LANE_VIEWS) $(TOP_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_ROOT)/flow/elver_dre/eco.tcl,run-top-route TOP_HOLD_ECO=$(TOP_HOLD_ECO))
+	$(call hashed_stage,elver_dre,6_route,$(TOP_BUILD)/6_route.odb,$(TOP_BUILD)/stamps/6_droute $(LANE_VIEWS) $(TOP_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/edge.tcl $(FLOW_ROOT)/flow/elver_dre/eco.tcl $(FLOW_ROOT)/flow/elver_dre/clock_trim.tcl $(FLOW_ROOT)/flow/elver_dre/hold_surplus.tcl,run-top-route TOP_HOLD_ECO=$(TOP_HOLD_ECO))
 
-top-final: top-route
-	$(call hashed_stage,elver_dre,6_final,$(call FINAL_OUTPUTS,$(TOP_BUILD)),$(TOP_BUILD)/stamps/6_route $(TOP_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/final.tcl,run-top-final)
+top-touch: top-route
+	$(call hashed_stage,elver_dre,6_touch,$(TOP_BUILD)/6_touch.odb,$(TOP_BUILD)/stamps/6_route $(LANE_VIEWS) $(TOP_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_ROOT)/flow/elver_dre/touch.tcl,run-top-touch)
+
+top-final: top-touch
+	$(call hashed_stage,elver_dre,6_final,$(call FINAL_OUTPUTS,$(TOP_BUILD)),$(TOP_BUILD)/stamps/6_touch $(TOP_SDC) $(FLOW_TCL)/kit.tcl $(FLOW_TCL)/final.tcl,run-top-final)
 
 top-gds: top-final lane-gds
 	$(call hashed_stage,elver_dre,gds,$(TOP_BUILD)/6_final.gds,$(TOP_BUILD)/stamps/6_final $(LANE_BUILD)/6_final.gds $(FLOW_TCL)/gds.sh,run-top-gds)
@@ -171,7 +174,7 @@ top-image: top-place
 # Recipes behind the hashed stages
 .PHONY: run-lane-synth run-lane-floorplan run-lane-pdn run-lane-place run-lane-cts run-lane-early-views run-lane-shift run-lane-grt run-lane-route
 .PHONY: run-lane-eco run-lane-clock-slew run-lane-final run-lane-gds run-lane-route-image run-lane-views run-lane-image
-.PHONY: run-top-synth run-top-floorplan run-top-pdn run-top-place run-top-cts run-top-balance run-top-shift run-top-grt run-top-droute run-top-route run-top-final run-top-gds
+.PHONY: run-top-synth run-top-floorplan run-top-pdn run-top-place run-top-cts run-top-balance run-top-shift run-top-grt run-top-droute run-top-route run-top-touch run-top-final run-top-gds
 .PHONY: run-top-route-image run-top-image
 
 run-lane-synth:
@@ -264,8 +267,11 @@ run-top-route:
 	$(call openroad_stage,elver_dre,$(TOP_SDC),../elver_dre/eco.tcl,6_eco_repair,TOP_HOLD_ECO=$(TOP_HOLD_ECO) ECO_PASS=repair)
 	$(call openroad_stage,elver_dre,$(TOP_SDC),../elver_dre/eco.tcl,6_route,TOP_HOLD_ECO=$(TOP_HOLD_ECO) ECO_PASS=route)
 
+run-top-touch:
+	$(call openroad_stage,elver_dre,$(TOP_SDC),../elver_dre/touch.tcl,6_touch)
+
 run-top-final:
-	$(call openroad_stage,elver_dre,$(TOP_SDC),final.tcl,6_final)
+	$(call openroad_stage,elver_dre,$(TOP_SDC),final.tcl,6_final,FINAL_SOURCE=6_touch)
 
 run-top-gds:
 	$(FLOW_TCL)/gds.sh $(TOP_BUILD) elver_dre "$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(LANE_BUILD)/vault_lane.lef" "$(LANE_BUILD)/6_final.gds"

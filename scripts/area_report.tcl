@@ -76,8 +76,9 @@ proc measure_block {block} {
     }
     dict incr figures cells
     dict set figures cell_area [expr {[dict get $figures cell_area] + $area}]
-    # hold<n> from repair_timing, eco_hold_<n> from the top's hold change after routing
-    if {[regexp {^(hold|eco_hold_)[0-9]+$} [lindex [split [$inst getName] /] end]]} {
+    # hold<n> from repair_timing, eco_hold_<n> from the top's hold change after routing and
+    # touch_hold_<n> from its touch-up stage
+    if {[regexp {^(hold|eco_hold_|touch_hold_)[0-9]+$} [lindex [split [$inst getName] /] end]]} {
       dict incr figures hold
       dict set figures hold_area [expr {[dict get $figures hold_area] + $area}]
     }

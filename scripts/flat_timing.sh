@@ -11,6 +11,17 @@ sessions=${FLAT_SESSIONS:-2}
 time_limit=${FLAT_TIMEOUT:-4h}
 mkdir -p "$out"
 
+# One network for each net across a lane pin, joined from the top's and the lane's extractions
+# (scripts/spef_boundary.py says why); every session reads it last
+lane_build=${LANE_BUILD:-$repo/build/vault_lane}
+top_build=${TOP_BUILD:-$repo/build/elver_dre}
+export BOUNDARY_SPEF=$out/boundary.spef
+rm -f "$BOUNDARY_SPEF"
+if ! python3 "$repo/scripts/spef_boundary.py" "$top_build/6_final.spef" "$lane_build/6_final.spef" "$BOUNDARY_SPEF"; then
+  echo "flat timing: the nets across the lane pins could not be joined"
+  exit 1
+fi
+
 # Run one mode and corner, keeping its exit code
 # Each session holds the whole flat design in memory, so at most two run at once, with two threads
 # each. A session that stops before it writes any figures runs once more, because sta has stopped
@@ -64,7 +75,7 @@ failures=0
       boundary=$(awk '$5 == "boundary_nets" { print $6 }' "$stem.txt" 2>/dev/null)
       [ -f "$stem.first.log" ] && echo "NOTE  $mode $corner ran twice, the first attempt stopped: $(grep -m1 -E '^Error' "$stem.first.log")"
       if [ "$status" = 0 ] && [ -s "$stem.txt" ] && [ -n "$boundary" ]; then
-        echo "PASS  $mode $corner, $boundary nets timed without the lane's stub behind the pin"
+        echo "PASS  $mode $corner, $boundary nets across the lane pins timed on joined wires"
       elif [ "$status" = 1 ] && grep -q "have negative slack" "$stem.log"; then
         echo "FAIL  $mode $corner: $(grep "have negative slack" "$stem.log")"
         failures=$((failures + 1))

@@ -43,40 +43,15 @@ proc slack_figures {side} {
   return $figures
 }
 
-# Scope of a pin or port: the lane copy that holds it, or the top
-proc scope_of {name} {
-  if {[regexp {^(u_lane[0-7])/} $name -> lane]} {
-    return $lane
-  }
-  return top
-}
-
-# Whether a driver's net leaves its lane through a port, named or joined by an assignment
-proc drives_lane_port {driver} {
-  set pin [get_pins -quiet $driver]
-  if {$pin eq ""} {
-    return 0
-  }
-  set net [$pin net]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  set terms [$net term_iterator]
-  set crossing [$terms has_next]
-  $terms finish
-  return $crossing
-}
-
 # Drivers without parasitics on loaded nets, and loads missing from their driver's parasitics
-# Loads across a lane pin are counted apart, because the timer keeps one of the two networks of
-# such a net. Any other missing load fails the run. Nets without loads are left out of the
-# extraction, so their drivers are listed but harmless.
+# Every load must be in its driver's network: the nets across the lane pins come joined from the
+# boundary SPEF (scripts/spef_boundary.py), so a load missing there fails the run like any other.
+# Nets without loads are left out of the extraction, so their drivers are listed but harmless.
 proc annotation_gaps {} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set text [sta::redirect_string_end]
   set missing {}
-  set boundary_nets 0
   set section ""
   foreach line [split $text "\n"] {
     if {$line eq ""} {
@@ -103,20 +78,14 @@ proc annotation_gaps {} {
         lappend missing "$name (no parasitics)"
       }
     } elseif {$section eq "partial" && [regexp {^ (\S+)$} $line -> driver]} {
-      set crossing 0
-      set leaves_lane [drives_lane_port $driver]
+      continue
     } elseif {$section eq "partial" && [regexp {^  (\S+)$} $line -> load]} {
-      if {[scope_of $driver] eq [scope_of $load] && !$leaves_lane} {
-        lappend missing "$load (missing from the parasitics of $driver)"
-      } elseif {!$crossing} {
-        set crossing 1
-        incr boundary_nets
-      }
+      lappend missing "$load (missing from the parasitics of $driver)"
     } else {
       error "unparsed line in the annotation report: $line"
     }
   }
-  return [list $missing $boundary_nets]
+  return $missing
 }
 
 # Run a command with its messages captured, and stop on any warning or error among them
@@ -148,10 +117,11 @@ set lane_netlist [file join $lane_dir 6_final.v]
 set lane_spef [file join $lane_dir 6_final.spef]
 set top_netlist [file join $top_dir 6_final.v]
 set top_spef [file join $top_dir 6_final.spef]
+set boundary_spef $::env(BOUNDARY_SPEF)
 
 # Check every input before the long reads
 set missing_files {}
-foreach path [concat $libraries [list $lane_netlist $lane_spef $top_netlist $top_spef $sdc_file]] {
+foreach path [concat $libraries [list $lane_netlist $lane_spef $top_netlist $top_spef $boundary_spef $sdc_file]] {
   if {![file exists $path]} {
     lappend missing_files $path
   }
@@ -238,19 +208,30 @@ foreach lane $lanes {
   puts "u_lane$lane: [llength $first_stages] synchronizer first stages, [llength $job_store] job store pins"
 }
 
-# Read the extracted wires of each lane copy, then of the top
+# Read the extracted wires of each lane copy, then of the top, then the nets across the lane pins
 # The SDC is read first because a load set after the SPEF is timed wrongly until the SPEF is read
-# again. A net that crosses a lane pin keeps the network that was read last, so the top comes last
-# and its long spine wires are kept, while the lane's short stub behind the pin is lost.
+# again. A net that crosses a lane pin has a network in each file, and the timer keeps one for its
+# driver: read so, a lane output lost the top's wire and loads, and a top net into a lane lost the
+# lane's stub behind the pin, 56 um on the clock pin (run r35: the lanes' registers 8 ps early at
+# FF, and lane-to-top hold paths up to 30 ps short). The boundary SPEF, read last, holds one joined
+# network for each such net, under the top's net, where the timer keeps it for either side's
+# driver.
 foreach lane $lanes {
   read_spef -path u_lane$lane $lane_spef
 }
 read_spef $top_spef
-lassign [annotation_gaps] unannotated boundary_nets
+run_strict "read_spef of the boundary nets" [list read_spef $boundary_spef]
+set boundary_file [open $boundary_spef]
+set boundary_nets [regexp -all -line {^\*D_NET } [read $boundary_file]]
+close $boundary_file
+if {$boundary_nets == 0} {
+  error "$boundary_spef holds no net"
+}
+set unannotated [annotation_gaps]
 if {[llength $unannotated] > 0} {
   error "[llength $unannotated] loads have no parasitics, for example [lrange $unannotated 0 2]"
 }
-puts "Every load has parasitics, except across the lane boundary on $boundary_nets nets"
+puts "Every load has parasitics; $boundary_nets nets across the lane pins joined"
 
 # Report setup and hold per path group, then the worst paths
 set result [open $result_path w]

@@ -168,6 +168,8 @@ puts "Removed $removed filler and decap cells"
 # the same repairs then added 700 slew and 1,109 hold buffers instead of 676 and 3,131, and the
 # destination multiplexer's fan-out no longer read over the limit at the session's end.
 global_route -start_incremental
+# Trim the clock groups and the lanes to one aim on the extraction (clock_trim.tcl says why)
+source [file join $flow_dir elver_dre clock_trim.tcl]
 estimate_parasitics -placement
 foreach corner {SS FF} {
   read_spef -corner $corner $spef
@@ -192,6 +194,9 @@ if {[catch {repair_timing -setup -setup_margin 10 -verbose} message]} {
 if {[catch {repair_timing -hold -hold_margin 5 -verbose} message]} {
   puts "Hold repair stopped: $message"
 }
+# Hold buffers that the trimmed clocks and the route left with slack to spare come out
+# (hold_surplus.tcl says which)
+source [file join $flow_dir elver_dre hold_surplus.tcl]
 # Slew again, on the nets that the setup and hold repairs made
 repair_slew "Second slew and capacitance repair"
 
