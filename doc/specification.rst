@@ -98,7 +98,7 @@ Every clock is asynchronous to every other in ``func``. The only crossings are t
 
 The ``clk_core`` trunk runs along the spine from the west edge. Its insertion delay through the hierarchy is at most 595 ps, about 280 ps in the top trunk and 295 ps in a lane, with at most 100 ps of skew, so every top flop is clocked at 495 ps or later. The other domains have at most 350 ps of insertion and 80 ps of skew. Each ``vclkN`` enters from the die edge straight into its lane. About 2,900 bits pass between a top register and a lane register with no logic between them, so the top's boundary registers are balanced to the lane model's boundary-register clock arrival within 10 ps at SS and at FF.
 
-The top's tree is built for its own registers first. Each lane's ``clk_core`` pin then joins the tree net that arrives earliest enough for the lane's core-edge registers, which sit a known time behind the pin (written with the lane's timing views), to meet the top's registers, and the balance stage delays each pin with buffers until the two meet within 4 ps at SS. A lane's ``vclk`` pin stays on its port. Each clock multiplexer of the top is held in a small fence beside its clock pin, and the test leg of the lane's vault multiplexer joins the ``clk_core`` port net after the trees are built, so that the builder does not balance it against the core registers.
+The top's tree is built for its own registers first. Each lane's ``clk_core`` pin then joins the trunk net that lands latest while still early enough for the lane's core-edge registers, which sit a known time behind the pin (written with the lane's timing views), to meet the top's registers, so that its chain of delay buffers stays short, and the balance stage delays each pin with buffers until the two meet within 4 ps on the mean of SS and FF. Once routed, the change after routing measures the groups and the lanes on the extracted wires and takes delay buffers out of, or puts them into, each group's and each lane's chain, so that all meet one aim. A lane's ``vclk`` pin stays on its port. Each clock multiplexer of the top is held in a small fence beside its clock pin, and the test leg of the lane's vault multiplexer joins the ``clk_core`` port net after the trees are built, so that the builder does not balance it against the core registers.
 
 In ``shift``, ``test_mode`` and ``scan_en`` are 1. A multiplexer at the top's clock entry puts ``scan_clk`` on the clk_core and pclk trees. Inside each lane, the vclk root multiplexer selects the lane's ``clk_core`` pin, so scan_clk reaches both trees of a lane from one pin. ``test_mode`` and ``scan_en`` have no register, no reset and no chain position. Each lane has 8 chains and the top 4. Chains never mix clock domains and never end on the first stage of a synchronizer. The insertion targets apply to the functional clocks. Hold is checked in both modes at every corner, because scan_clk reaches the vault flops about 690 ps after it enters the top. A flow stage after the clock tree repairs hold with the shift constraints, since in shift the scan clock reaches a lane's vault registers through its vault multiplexer about 110 ps after its core registers at SS. The shift constraints leave the hold of the crossing endpoints unchecked, as in ``func``, because a scan flop loads its scan input in shift.
 

@@ -389,3 +389,13 @@ um2 of placed standard cells. A dash means the stage that gives the figure was n
      - 0 (global route)
      - top: 1 router marker after seven passes, 2 DRC markers (M4.S.1) at its spot, LVS clean; lane: 0, DRC and LVS clean
      - 14,075 um2 of top cells, 100,497 cells; hold buffers 10.26% (top), 9.34% (lane)
+   * - r36 (top)
+     - 23313d7
+     - elver_dre from its clock-tree stage on run r35's build folder, ``make top-gds top-route-image`` (lanes hung on the latest early-enough trunk net; the change after routing trims the clock groups and lanes on the extraction and takes surplus hold buffers out; a touch-up stage splits a slow clock net, mends hold under 3 ps and routes again), then ``signoff run`` whole on the top and the project's checks, flat timing on joined boundary wires
+     - GDS and the top's whole sign-off run: SIGNOFF OPEN, 25 passed, none failed (the lane run r35's)
+     - -11.7 (top clk_core, extracted, SS; 3 endpoints)
+     - -18.7
+     - top met at SS / TT / FF in both modes (+2.8 at FF); flat met in both modes (func FF +2.79, shift FF +2.41, boundary wires joined); hold summary 18 of 18
+     - 0 (global route)
+     - top: 0 router markers after the touch-up route, DRC and LVS clean
+     - 13,984 um2 of top cells, 99,244 cells; hold buffers 9.72% (top)
