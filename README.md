@@ -76,7 +76,7 @@ simulation.
 | router and DRC markers | 0 | lane: 0 router markers, DRC and LVS clean in the sign-off run (run r35); top: 0 router markers after the touch-up route's eighth pass, DRC clean in its 390 windows and LVS clean in the sign-off run (run r35: one router marker, two M4.S.1) | r36 |
 | scan shift | every chain | the lane's 8 chains, longest 1,238 flops, 1,302 cycles (run r35), and the top's 68 chains, longest 5,341 flops, 5,405 cycles, on the final netlists | r36 |
 | four-state control outputs after reset | none unknown | 30 of 30 (top) and 14 of 14 (lane), RTL and synthesized | r35, `make four-state` |
-| CI on a clean clone | about 20 min | 19 min 46 s on a fresh clone of f9d38a1 (`.ci/run`, empty home, "ci: 7 passed, 0 failed"; 24 min 48 s on 534950e); the next commit changes only this file | r35 |
+| CI on a clean clone | about 20 min | 19 min 29 s on a fresh clone of e7bcbe1 (`.ci/run`, empty home, "ci: 7 passed, 0 failed"); the next commit changes only this file and the top's picture | r36 |
 
 ### RTL freeze
 
